@@ -1,0 +1,421 @@
+Donaghadee-PBUF specification
+=============================
+
+Donaghadee-PBUF is the ingress tail cache of one 200 Gb/s link of a router
+buffer chip. Eight 25.78125 Gb/s lanes arrive on the west edge, each on its own
+recovered clock. The block deskews and descrambles them, merges one word of
+every lane into a 64-byte cell, stamps the cell with its queue's next sequence
+number and writes it into one of four slice memories. Each slice drains its
+cells over a 256-bit valid/ready port on the east edge to its HBM
+pseudo-channel controller. The chip carries eight instances, one per ingress
+link.
+
+The block is one flat level, ``pbuf``, in ASAP7 at 1.0625 GHz. The ports and
+registers are specified in :doc:`interface`, and the chip-level rules in
+:doc:`integration`.
+
+Clocks and modes
+----------------
+
+========== ============= ============================ ======================
+Clock      Source        Period in the constraints    Relation
+========== ============= ============================ ======================
+core_clk   chip PLL      941.176 ps (1.0625 GHz)      main clock
+rx_clk_0-7 PHY recovered 2559.7 ps (390.625 MHz +     each asynchronous to
+                         100 ppm)                     all others
+hclk       fabric        2000 ps (500 MHz)            asynchronous to core
+scan_clk   test pin      10000 ps (100 MHz)           shift mode only
+========== ============= ============================ ======================
+
+The block has two modes. In functional mode (``func``) ``scan_mode`` is low.
+In scan shift mode (``shift``) ``scan_mode`` and ``scan_en`` are high, and a
+test clock multiplexer ahead of every functional clock tree selects
+``scan_clk``, so every register shifts on ``scan_clk``.
+
+The eight lanes of a link come from one transmitter, so in normal operation
+they share one average frequency and differ only by jitter and wander, which
+the deskew depth absorbs. Each lane clock can still lie anywhere within
+±100 ppm. A lane that runs faster than the lane the core is paced by fills
+its buffer, and the block then drops lock and realigns (see Lane buffer
+overflow).
+
+Data path
+---------
+
+Lane words
+~~~~~~~~~~
+
+On each rising edge of ``rx_clk[l]`` the PHY delivers one word on
+``rx<l>_data[63:0]`` and ``rx<l>_ctrl``. Bit 0 is the first bit on the line.
+There is no valid signal, so every edge carries a word. The word kinds are:
+
+======================== ======= ===============================================
+Kind                     ctrl    Payload
+======================== ======= ===============================================
+Data                     0       scrambled cell data
+Idle                     1       scrambled, payload ignored
+Alignment marker         1       not scrambled, equal to the lane's marker value
+======================== ======= ===============================================
+
+The marker value of lane *l* is ``64'hA5C3_5A3C_96E1_0F00 + l``. A word with
+``ctrl`` low is never a marker.
+
+Descrambling
+~~~~~~~~~~~~
+
+Every word except a marker is scrambled by the self-synchronous scrambler
+x^58 + x^39 + 1. Markers neither pass through the scrambler nor advance it.
+Number the scrambled bits of one lane as one stream *s*, skipping markers, with
+bit *i* of a word following bit 63 of the word before it. The descrambled bit
+is then ``d[n] = s[n] ^ s[n-39] ^ s[n-58]``. The descrambler keeps the last
+scrambled word of its lane, so the first word after a restart of the lane can
+be wrong, and every later word is exact. The transmitter always sends at
+least one idle or data word between a marker and the next cell, so no cell is
+lost to this.
+
+Cells
+~~~~~
+
+When the lanes are aligned, the words at one position of all eight lanes form
+one merged word of 8 x 65 = 520 bits. If all eight are data words, they are
+one cell: the descrambled word of lane *l* is ``cell[64*l+63:64*l]``. If all
+eight are markers, the position is a marker position. If all eight have
+``ctrl`` high and none is a marker, the position is idle. Any other mixture is
+an alignment error.
+
+The first 8 bytes of a cell, the descrambled word of lane 0, are its header:
+
+============ ================================================================
+Bits         Field
+============ ================================================================
+7:0          queue id, 0 to 255
+15:8         epoch, written by the block
+31:16        passed through unchanged
+63:32        sequence number, written by the block
+============ ================================================================
+
+A cell is delivered as two 256-bit halves. The first half is
+``cell[255:0]`` (lanes 0 to 3, with the stamped header), the second
+``cell[511:256]`` (lanes 4 to 7).
+
+Sequence numbers and epoch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue table holds, for each of the 256 queues, the next sequence number.
+A cell is stamped with its queue's entry *n*, and the entry is replaced by 1
+if *n* is 2^32-1 and by *n*+1 otherwise. After the table is cleared every
+entry is 0, so a queue's numbers run 0, 1, 2, ... 2^32-1, 1, 2 and so on, and
+0 appears only on the first cell of a queue after a clearing pass.
+
+The read side restores order per queue across the four channels, and needs
+to know when the numbering restarted. Number 0 alone does not tell it,
+because after a core reset the new cell 0 can be held in a stalled slice while
+later cells of the same queue are delivered through other slices. Every cell
+therefore also carries the 8-bit epoch. The epoch is cleared to 0 while the
+core and all eight lanes are in reset together (power-up), and each core
+reset that does not find all eight lanes in reset advances it by exactly one,
+modulo 256. A read side that sees a new epoch for a queue discards its
+expectation and waits for number 0 of that epoch. The slices lose their
+contents in a core reset, so no cell of an older epoch arrives after one of
+the new epoch.
+
+Pipeline
+~~~~~~~~
+
+A cell passes these stages, counted from the cycle in which the lane buffers
+are read (cycle 0). The limit from buffer read to the second half written in
+its slice memory is 10 cycles, so up to three flight registers can be added.
+
+===== ==================================================================
+Cycle Stage
+===== ==================================================================
+0     read address and enable at all eight lane buffers
+1     memory data (registered inside the macro) and the lane's flag reach
+      the lane's core register
+2     descrambled word and marker compare registered
+3     the aligner forms the cell; queue id taken from the header; queue
+      table read issued
+4     table data out, plus one, write back issued; slice choice (compare,
+      select and occupancy update in this one cycle)
+5     first half, with the stamped header, into the chosen slice's staging
+6     first half written to the slice memory; second half into staging
+7     second half written
+===== ==================================================================
+
+Lane receivers
+--------------
+
+Write side
+~~~~~~~~~~
+
+The write side of lane *l* runs on ``rx_clk[l]``. It registers every word at
+the pins, then writes it into the lane's 64-word elastic buffer (a 64x64
+two-clock register file) at the low six bits of its 7-bit write pointer,
+stores the ``ctrl`` bit in a 64-entry flag array of flip-flops at the same
+index, and advances the pointer. The pointer is published to the core as a
+7-bit Gray code from a register.
+
+The buffer is full when the write pointer is 64 ahead of the synchronized
+read pointer. A word that arrives while the buffer is full is refused. Each
+refused word flips the lane's overflow toggle. The core clock is faster than
+any lane clock, so the core sees every flip.
+
+The write side writes nothing while its own reset is asserted or while it sees
+the core's reset status.
+
+Read side
+~~~~~~~~~
+
+The read side of lane *l* runs on ``core_clk``. It synchronizes the Gray write
+pointer and keeps two read pointers:
+
+- the commit pointer, which counts words that have left the lane pipeline,
+  is published to the write side as a 7-bit Gray code, and so protects every
+  word still in flight;
+- the fetch pointer, which addresses the buffer and runs up to three words
+  ahead of the commit pointer.
+
+The flag of a word is read from the write side's flag array through a 64-to-1
+multiplexer that the core's registered read address selects. The word and
+its flag are safe to read because the synchronized write pointer has already
+passed them.
+
+Alignment
+~~~~~~~~~
+
+The aligner has two states.
+
+In search, each lane reads on its own, one word a cycle while its buffer has
+one, and discards what it reads. When a lane finds its marker at the end of
+its pipeline, it commits the marker, squashes the words behind it (they are
+read again later), sets its fetch pointer to the word after the marker, and
+holds there. When all eight lanes hold, the aligner enters lock. If the first
+lane to hold has 28 words waiting behind its marker before the eighth lane
+holds, the aligner releases every lane and searches again.
+
+In lock, the aligner reads all eight lanes in step, at most once every two
+cycles, when every lane has a word. Each merged word is a cell, a marker
+position or an idle position. A cell is handed to the dispatcher. Lock is
+lost, and the aligner searches again, on an alignment error, on an overflow
+toggle of any lane, when any lane's reset status is seen, and when
+``CONTROL.RX_ENABLE`` is low. Each loss of lock from the locked state counts
+once in ``LOCK_LOSSES``. While ``RX_ENABLE`` is low the lanes keep reading
+and discarding words, so the buffers do not fill.
+
+A lane whose buffer fills drops lock through its overflow toggle, so a cell
+is never merged from words of different positions. Each lane's markers and
+overflow events are counted in its ``LANE_l`` register.
+
+Lane reset alone
+~~~~~~~~~~~~~~~~
+
+``rx_rst_n[l]`` clears that lane's write side except its write pointer, which
+freezes. The read side sees the lane's reset status through a synchronizer,
+stops reading that lane, and the aligner drops lock on every lane. While the
+status is seen, the read side loads both read pointers from the synchronized
+write pointer, so the buffer is empty when the lane restarts. The block then
+realigns at the next markers. The write pointer is cleared only when the lane
+and the core are both in reset, which happens at power-up.
+
+Dispatcher
+----------
+
+The dispatcher runs one cell at a time, and the aligner gives it at most one
+cell every two cycles. In cycle 3 it issues the queue-table read for the
+cell's queue id. In cycle 4 it stamps the header with the table's number and
+the epoch, writes the next number back, and chooses a slice.
+
+Slice choice
+~~~~~~~~~~~~
+
+A slice is eligible when it can take a half this cycle, holds fewer than 128
+cells, and holds fewer than 16 cells more than the least-occupied of all four
+slices. The dispatcher sends the cell to the least-occupied eligible slice,
+and ties go to the lowest slice number. Occupancy counts cells in staging and
+in the slice memory. The occupancy of the chosen slice rises by one in the
+same cycle. A slice reports each cell that it has finished reading from its
+memory, and the dispatcher sees that one cycle late, so the count can only
+overstate.
+
+When no slice is eligible, the dispatcher holds the cell, keeps its stamped
+number, and tries again each cycle. A cell that reaches cycle 4 while the
+dispatcher holds an earlier cell (as it stands at the start of that cycle) is
+dropped and counted in ``CELLS_DROPPED``, and its queue-table entry is not
+written, so no number is lost. The aligner never waits on the dispatcher, so
+the lane buffers never back up behind full slices.
+
+Clearing pass
+~~~~~~~~~~~~~
+
+The queue table is not reset. After a core reset the dispatcher writes 0 to
+all 256 entries in 256 cycles, one entry a cycle, and takes no cell until the
+pass is over. A cell that arrives during the pass is dropped and counted.
+``STATUS.TABLE_CLEARING`` is high during the pass.
+
+The queue table is single-port. A cell reads in cycle 3 and writes in cycle 4,
+and the next cell reads no earlier than its cycle 3, two cycles later, so it
+always sees the write. Two cells of one queue back to back are therefore
+numbered *n* and *n*+1.
+
+Slices
+------
+
+Each slice holds up to 128 cells as 256 half-cells in a single-port 256x256
+memory used as a ring.
+
+- Staging: a FIFO of ``STAGE_ENTRIES`` half-cells (1 to 4). The dispatcher
+  writes a half into it in cycles 5 and 6. A slice can take a cell when the
+  staging FIFO has room for the first half now and the second half in the next
+  cycle.
+- Memory writes: every cycle in which staging holds a half, the oldest half is
+  written to the memory at the ring's write address. Writes have priority over
+  drain reads.
+- Drain: in a cycle with no write, when the memory holds a half that has not
+  been read and the output queue has room for one more beat (counting reads in
+  flight), the slice reads the oldest half. The read data enters the output
+  queue at the second edge after the read is issued.
+- Output queue: three beats, the port register and two behind it. The port
+  register loads a new beat when it is empty or when ``chS_ready`` is high.
+  ``chS_ready`` drives the load enable of the port's data, tag and valid
+  registers directly, so a beat is held exactly while valid is high and ready
+  is low.
+
+A cell drains as two beats: the first half with ``chS_tag`` low, then the
+second half with ``chS_tag`` high. With ``chS_ready`` high and no writes, a
+slice drains one beat a cycle.
+
+Occupancy in cells is shown on ``fillS[7:0]``, one cycle after the
+dispatcher's count.
+
+Control port
+------------
+
+The control port is an AHB-Lite slave on ``hclk``. Every register lives in the
+core domain. An accepted access is passed to the core by a request toggle,
+with its address, direction and write data held stable in ``hclk`` registers,
+and the core answers with an acknowledge toggle and held read data and
+response. Each toggle crosses through a two-flop synchronizer.
+
+- A request toggle differs from the acknowledge while an access is open. The
+  ``hclk`` side starts no core access until the synchronized acknowledge
+  equals its request toggle.
+- ``hresetn`` alone clears the AHB interface but keeps the request toggle and
+  the address, direction and data of an open access, so the core finishes it
+  once and the next access waits for its acknowledge. The response of that
+  open access is lost with the interrupted transfer.
+- The request and acknowledge toggles are cleared only while the ``hclk`` side
+  and the core are both in reset (power-up).
+- While the core is in reset, the acknowledge toggle is loaded from the
+  synchronized request toggle every cycle, so no open access is performed
+  after the core reset, and none is repeated.
+- The ``hclk`` side sees the core's reset status through a synchronizer. An
+  access that is open when the core enters reset, or that starts while the
+  core is in reset, completes with an ERROR response.
+
+Resets
+------
+
+Every domain has its own active-low reset pin. A reset is asserted
+asynchronously into a two-flop reset synchronizer and released through it.
+Its output, the domain's reset status, is what other domains synchronize. The
+status then passes two ordinary flip-flops, and only that fully synchronous
+reset drives the domain's synchronous resets and holds, so no register sees a
+reset edge between clock edges. In shift mode both stages are bypassed and the
+reset pin acts directly, so the tester keeps the reset pins high while it
+shifts. ASAP7 has no scan flip-flop with an asynchronous reset, so every
+register other than the synchronizer's first two uses a synchronous reset or
+none.
+
+================ ============================================================
+Reset            What it clears alone
+================ ============================================================
+``rx_rst_n[l]``  that lane's write side, except the write pointer, which
+                 freezes; the core drops lock and reloads the lane's read
+                 pointers
+``core_rst_n``   all core logic, the slices' contents, the aligner's lock and
+                 the queue table (by the clearing pass); the epoch advances;
+                 each write side stops writing while it sees the status;
+                 ``chS_valid`` is low throughout
+``hresetn``      the AHB interface only; registers and traffic carry on
+================ ============================================================
+
+Power-up requires every reset pin low together, with every clock running, for
+at least 16 cycles of the slowest clock. No port accepts a transfer while the
+logic behind it is in reset: lane words are not written, ``chS_valid`` is
+low, and the AHB interface keeps ``hreadyout`` high and ``hresp`` OKAY and
+takes no access.
+
+Crossings
+---------
+
+=============================================== ====== ================= =========
+Crossing                                        Count  Scheme            Bound
+=============================================== ====== ================= =========
+Gray write pointer, ``rx_clk_l`` to core        8 x 7  synchronizer      700 ps
+Gray commit pointer, core to ``rx_clk_l``       8 x 7  synchronizer      700 ps
+Overflow toggle, ``rx_clk_l`` to core           8      synchronizer      700 ps
+Flag array read, ``rx_clk_l`` flops to core     8 x 64 qualified by the  700 ps
+                                                       write pointer
+Elastic buffer data, inside the macro           8      qualified         macro
+Lane reset status to core, core status to       17     synchronizer      700 ps
+lanes and to ``hclk``
+AHB request and acknowledge toggles             2      synchronizer      700 ps
+AHB address, direction, write data; read data   101    qualified by the  700 ps
+and response                                           toggles
+Reset pins                                      10     reset             700 ps
+=============================================== ====== ================= =========
+
+On each Gray bus and each flag array's read path the bit-to-bit arrival spread
+must be 250 ps or less, and the delay from the launching flip-flop to the first
+synchronizer flip-flop 700 ps or less. Each synchronizer's first stage must
+keep at least half a core period (470 ps) of slack, so the two stages are
+placed together.
+
+A Gray pointer never jumps while the other side tracks it. The commit pointer
+moves by one word at a time. It is reloaded in one step only while the
+write side is in reset (lane reset) or stopped by the core's reset status
+(core reset), and the write side tracks it again only after the synchronized
+status clears, two of its own cycles later.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, except the first two stages of each reset
+synchronizer. Chains never cross a clock domain, so no lockup latch is needed,
+and no chain ends on a synchronizer's first stage.
+
+========= ================= ================================
+Chain     Domain            Ports
+========= ================= ================================
+0 to 7    ``rx_clk_0`` to 7 ``scan_in[l]``, ``scan_out[l]``
+8         ``hclk``          ``scan_in[8]``, ``scan_out[8]``
+9 to 16   ``core_clk``      ``scan_in[16:9]``, ``scan_out[16:9]``
+========= ================= ================================
+
+ASAP7's scan flip-flop has only an inverted output, so a chain can invert
+between stages. Clock gates take ``scan_en`` as their test enable.
+
+Sizes and margins
+-----------------
+
+The block must sustain one cell per lane word. At the fastest lane clock
+(390.664 MHz) that is one cell every 2559.7 / 941.176 = 2.7197 core
+cycles, or 0.368 cells a cycle. The dispatcher
+takes 0.5 cells a cycle and each slice accepts 0.5 cells a cycle, so both
+leave 36% of margin over line rate. With ``chS_ready`` high, each slice drains
+0.5 cells a cycle.
+
+The elastic buffer absorbs 24 words of lane-to-lane skew. In search, a lane
+that holds at its marker waits for at most 24 more words, so about 31 of its
+64 words are in use once the pipeline and synchronizer delay are counted. The
+give-up threshold of 28 waiting words is above the 24 of allowed skew and
+below the buffer size.
+
+The channel ports leave 941.2 - 612 - 28.2 = 301 ps inside the block for both
+the ready input and the data outputs. The fill outputs leave
+941.2 - 425 - 28.2 = 488 ps.
+
+``STAGE_ENTRIES`` sets the depth of each slice's staging FIFO. With writes
+always ahead of drain reads the FIFO never holds more than one half-cell, so
+every value from 1 to 4 meets line rate, and the value is chosen by cell count
+at trial synthesis (see :doc:`plan`).
