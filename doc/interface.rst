@@ -92,8 +92,10 @@ IDLE or BUSY transfer gets a zero-wait OKAY response.
 Every register lives in the core domain, so a transfer takes several
 ``hclk`` cycles, with ``hreadyout`` low until its response. An ERROR response
 takes the usual two cycles, the first with ``hreadyout`` low. A transfer that
-is open when the core enters reset, or that starts while the core is in
-reset, gets ERROR. Address bits 31:8 are ignored.
+starts while the core is in reset gets one wait cycle and then ERROR. A
+transfer that is open when the core enters reset gets ERROR, unless the core
+had already performed it, in which case it completes normally. Address bits
+31:8 are ignored.
 
 Registers
 ~~~~~~~~~

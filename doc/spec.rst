@@ -111,13 +111,18 @@ The read side restores order per queue across the four channels, and needs
 to know when the numbering restarted. Number 0 alone does not tell it,
 because after a core reset the new cell 0 can be held in a stalled slice while
 later cells of the same queue are delivered through other slices. Every cell
-therefore also carries the 8-bit epoch. The epoch is cleared to 0 while the
-core and all eight lanes are in reset together (power-up), and each core
-reset that does not find all eight lanes in reset advances it by exactly one,
-modulo 256. A read side that sees a new epoch for a queue discards its
-expectation and waits for number 0 of that epoch. The slices lose their
-contents in a core reset, so no cell of an older epoch arrives after one of
-the new epoch.
+therefore also carries the 8-bit epoch. A core reset in which all eight
+lanes are seen in reset together, in any cycle, clears the epoch to 0
+(power-up). Every other core reset advances it by exactly one, modulo 256.
+The epoch takes its new value in the first cycle after the reset. A read side that sees a new epoch for a queue discards its
+expectation and any cells of the older epoch that it holds for that queue, and
+waits for number 0 of the new epoch. The slices lose their contents in a core
+reset, so no cell of an older epoch arrives after one of the new epoch. The
+read side must always accept the cell it expects, even when its reorder store
+is full, or it can deadlock. A queue that receives no cell through 256 core
+resets in a row sees its epoch come round again, and its next cell 0 can then
+be taken for an old one; the read side must treat a gap of that length as a
+restart.
 
 Pipeline
 ~~~~~~~~
@@ -161,7 +166,9 @@ refused word flips the lane's overflow toggle. The core clock is faster than
 any lane clock, so the core sees every flip.
 
 The write side writes nothing while its own reset is asserted or while it sees
-the core's reset status.
+the core's reset status. A word is written only if the lane was out of reset
+and saw the core running both when the word was registered at the pins and
+when it is written.
 
 Read side
 ~~~~~~~~~
@@ -202,9 +209,27 @@ toggle of any lane, when any lane's reset status is seen, and when
 once in ``LOCK_LOSSES``. While ``RX_ENABLE`` is low the lanes keep reading
 and discarding words, so the buffers do not fill.
 
+The first lane to hold means every lane that holds in the first cycle in
+which any lane holds. Its waiting words are those between its marker and the
+core's copy of the write pointer. A cell already in the aligner when lock is
+lost to an overflow or a lane reset is still delivered, because its words were
+read before the event. A merged word in which only some lanes hold a valid
+word is an alignment error. While ``RX_ENABLE`` is low no lane holds at a
+marker, so ``LANE_HELD`` reads 0, and markers are still counted.
+
+Lane buffer overflow
+~~~~~~~~~~~~~~~~~~~~
+
 A lane whose buffer fills drops lock through its overflow toggle, so a cell
-is never merged from words of different positions. Each lane's markers and
-overflow events are counted in its ``LANE_l`` register.
+is never merged from words of different positions. After an overflow, the
+lane does not hold at any marker written before the refused word: it searches
+on until its commit pointer reaches the write pointer that was seen with the
+overflow. Otherwise the aligner could lock again on a marker still in the
+buffer and merge cells across the gap. Each lane's markers (counted once, when
+they leave the lane pipeline, in search and in lock) and overflow events are
+counted in its ``LANE_l`` register. The overflow toggle, like the write
+pointer, is cleared only when the lane and the core are both in reset, so a
+lane reset alone never shows the core a false overflow.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~
@@ -237,20 +262,33 @@ same cycle. A slice reports each cell that it has finished reading from its
 memory, and the dispatcher sees that one cycle late, so the count can only
 overstate.
 
+Because staging always has room, the least-occupied slice is always eligible
+unless every slice is full, so the 16-cell rule never changes a choice while
+all channels drain. It does not bound the spread when a channel stalls: the
+stalled slice keeps its cells while the others drain, and the spread can then
+reach 128. Cells keep flowing to the other slices, which is the purpose of the
+choice. The dispatcher model proves that each cell goes to a slice at the
+least count and that its true occupancy is at most the least plus two.
+
 When no slice is eligible, the dispatcher holds the cell, keeps its stamped
-number, and tries again each cycle. A cell that reaches cycle 4 while the
-dispatcher holds an earlier cell (as it stands at the start of that cycle) is
-dropped and counted in ``CELLS_DROPPED``, and its queue-table entry is not
-written, so no number is lost. The aligner never waits on the dispatcher, so
-the lane buffers never back up behind full slices.
+number, and tries again each cycle. A cell that reaches cycle 3 while the
+dispatcher holds an earlier cell is dropped and counted in ``CELLS_DROPPED``,
+and its queue-table entry is not written, so no number is lost. The test is
+made at cycle 3 and not at cycle 4 because a held cell placed in the new
+cell's cycle 3 drives its halves in cycles 4 and 5, and the new cell's first
+half would meet its second half on the slices' shared input in cycle 5. The
+dispatcher therefore never places cells in two consecutive cycles. The aligner
+never waits on the dispatcher, so the lane buffers never back up behind full
+slices.
 
 Clearing pass
 ~~~~~~~~~~~~~
 
-The queue table is not reset. After a core reset the dispatcher writes 0 to
-all 256 entries in 256 cycles, one entry a cycle, and takes no cell until the
-pass is over. A cell that arrives during the pass is dropped and counted.
-``STATUS.TABLE_CLEARING`` is high during the pass.
+The queue table is not reset. In the 256 cycles after a core reset is
+released, the dispatcher writes 0 to all 256 entries, one entry a cycle, and
+takes no cell until the pass is over. A cell that arrives during the pass is
+dropped and counted. ``STATUS.TABLE_CLEARING`` is high during the reset and
+the pass.
 
 The queue table is single-port. A cell reads in cycle 3 and writes in cycle 4,
 and the next cell reads no earlier than its cycle 3, two cycles later, so it
@@ -271,9 +309,10 @@ memory used as a ring.
   written to the memory at the ring's write address. Writes have priority over
   drain reads.
 - Drain: in a cycle with no write, when the memory holds a half that has not
-  been read and the output queue has room for one more beat (counting reads in
-  flight), the slice reads the oldest half. The read data enters the output
-  queue at the second edge after the read is issued.
+  been read and the port register, the two beats behind it and the read in
+  flight together hold at most two beats, the slice reads the oldest half. The
+  read data enters the output queue at the second edge after the read is
+  issued.
 - Output queue: three beats, the port register and two behind it. The port
   register loads a new beat when it is empty or when ``chS_ready`` is high.
   ``chS_ready`` drives the load enable of the port's data, tag and valid
@@ -340,7 +379,12 @@ Reset            What it clears alone
 ================ ============================================================
 
 Power-up requires every reset pin low together, with every clock running, for
-at least 16 cycles of the slowest clock. No port accepts a transfer while the
+at least 16 cycles of the slowest clock. A core or lane reset alone must also
+last at least 16 cycles of the slowest clock, because the toggle rules of the
+control port need the core reset to be seen in ``hclk`` while it lasts, and
+the pointer rules need a lane reset to be seen in the core. ``hresetn`` alone
+may be as short as one ``hclk`` cycle. After ``hresetn`` rises, the control
+port takes a transfer from the fifth rising edge of ``hclk``. No port accepts a transfer while the
 logic behind it is in reset: lane words are not written, ``chS_valid`` is
 low, and the AHB interface keeps ``hreadyout`` high and ``hresp`` OKAY and
 takes no access.
@@ -360,8 +404,8 @@ Elastic buffer data, inside the macro           8      qualified         macro
 Lane reset status to core, core status to       17     synchronizer      700 ps
 lanes and to ``hclk``
 AHB request and acknowledge toggles             2      synchronizer      700 ps
-AHB address, direction, write data; read data   101    qualified by the  700 ps
-and response                                           toggles
+AHB register index, direction, write data;      70     qualified by the  700 ps
+read data and response                                 toggles
 Reset pins                                      10     reset             700 ps
 =============================================== ====== ================= =========
 
