@@ -264,6 +264,22 @@ module ahb_regs (
         end
     end
 
+    // Count up with a carry from a wide AND of the bits below, so that the
+    // 32-bit counters do not become ripple chains in synthesis
+    function automatic logic [31:0] count_up(input logic [31:0] value, input logic [2:0] amount);
+        logic [3:0]  low;
+        logic [31:0] result;
+        logic [31:0] below;
+        low = {1'b0, value[2:0]} + {1'b0, amount};
+        result = value;
+        result[2:0] = low[2:0];
+        for (int i = 3; i < 32; i++) begin
+            below = (32'd1 << i) - 32'd8;
+            result[i] = value[i] ^ (low[3] && ((value & below) == below));
+        end
+        return result;
+    endfunction
+
     assign cells_finished = 3'(cell_out_event[0]) + 3'(cell_out_event[1])
                           + 3'(cell_out_event[2]) + 3'(cell_out_event[3]);
 
@@ -286,22 +302,22 @@ module ahb_regs (
             if (write_hit && core_index == 4'd4) begin
                 cells_in <= core_data;
             end else if (cell_in_event) begin
-                cells_in <= cells_in + 32'd1;
+                cells_in <= count_up(cells_in, 3'd1);
             end
             if (write_hit && core_index == 4'd5) begin
                 cells_dropped <= core_data;
             end else if (cell_dropped_event) begin
-                cells_dropped <= cells_dropped + 32'd1;
+                cells_dropped <= count_up(cells_dropped, 3'd1);
             end
             if (write_hit && core_index == 4'd6) begin
                 cells_out <= core_data;
             end else begin
-                cells_out <= cells_out + 32'(cells_finished);
+                cells_out <= count_up(cells_out, cells_finished);
             end
             if (write_hit && core_index == 4'd7) begin
                 lock_losses <= core_data;
             end else if (lock_loss_event) begin
-                lock_losses <= lock_losses + 32'd1;
+                lock_losses <= count_up(lock_losses, 3'd1);
             end
         end
     end
