@@ -38,7 +38,10 @@ export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN       = 2.16
 export FOOTPRINT_TCL     = $(PBUF_FLOW)/floorplan.tcl
 
-# Macros and pins
+# Macros and pins. The output strip holds the four output queues and the
+# staging of the east-facing slices; at 14.5 um it was full and pushed the
+# port registers of slice 0 away from their pins (run 004).
+export PBUF_OUTPUT_STRIP = 22.5
 export MACRO_PLACEMENT_TCL  = $(PBUF_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PBUF_FLOW)/pins.tcl
 export MACRO_ROWS_HALO_X    = 2

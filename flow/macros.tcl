@@ -11,7 +11,7 @@ set core_height [expr { $core_y1 - $core_y0 }]
 # Region widths across the core, west to east
 set keepout 2.0
 set lane_strip 20.0
-set output_strip 14.5
+set output_strip $::env(PBUF_OUTPUT_STRIP)
 set min_row 14.0
 
 # Find the macros by master, numbered by their lane or slice

@@ -18,7 +18,7 @@ for macro in ("fakeregfile_64x64", "fakeram7_256x256", "fakeram7_256x32"):
 design = Design(tech)
 design.readDef(layout)
 
-# Draw at about 1200 pixels across the die
+# Draw at about 1200 pixels along the die's long edge
 die = design.getBlock().getDieArea()
 width = design.getBlock().dbuToMicrons(max(die.dx(), die.dy()))
 resolution = width / 1200.0

@@ -12,7 +12,6 @@ from collections import defaultdict
 UTILIZATION = 0.53
 ASPECT = 1.5
 LANE_STRIP = 20.0
-OUTPUT_STRIP = 14.5
 # Row pieces narrower than this beside a macro get no taps
 MIN_ROW = 14.0
 TOP_SIGNAL_LAYER = 7
@@ -415,8 +414,11 @@ def check_macros(design, check):
                 faults.append(f"slice {east} memory is not MY with pins facing the output strip")
             if abs(west_box[2] - east_box[0]) > 1e-3 or abs(west_box[1] - east_box[1]) > 1e-3:
                 faults.append(f"slices {west} and {east} are not back to back")
-            if abs(cx1 - east_box[2] - OUTPUT_STRIP - 2.0) > 0.5:
-                faults.append(f"the output strip beside slice {east} is {cx1 - east_box[2] - 2.0:.2f} um, not {OUTPUT_STRIP}")
+            strip = float(design.config.get("PBUF_OUTPUT_STRIP", "nan"))
+            if not abs(cx1 - east_box[2] - strip - 2.0) <= 0.5:
+                faults.append(f"the output strip beside slice {east} is {cx1 - east_box[2] - 2.0:.2f} um, not {strip}")
+            if not strip >= 14.0:
+                faults.append(f"the output strip is set to {strip} um, under the 14 um that taps need")
         for slice_number in (0, 1):
             if slices[slice_number][2][3] > middle:
                 faults.append(f"slice {slice_number} memory is not in the south pair")
