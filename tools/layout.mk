@@ -71,9 +71,11 @@ flow-check:
 	@test -f $(LAYOUT_RESULTS)/3_place.odb || { echo "No placed design: run make flow-place first"; exit 1; }
 	$(LAYOUT_CHECK)
 
+# The picture is drawn large, so that the cells show, and then shrunk
 flow-picture: $(LAYOUT_WORK)/pbuf_placed.def
 	QT_QPA_PLATFORM=offscreen openroad -python -exit flow/picture.py \
 	  $(LAYOUT_WORK)/pbuf_placed.def $(LAYOUT_WORK)/pbuf_layout.png
+	convert $(LAYOUT_WORK)/pbuf_layout.png -resize 400x400 $(LAYOUT_WORK)/pbuf_layout_small.png
 
 # Worst paths of a stage database, with the constraints read afresh
 REPORT_DB ?= 3_place.odb
