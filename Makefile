@@ -38,7 +38,7 @@ unit:
 # Bench and mutants on the RTL
 function:
 	@echo "function: bench and mutants"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/ci/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/function
 
 # Synthesis, floorplan and placement with the placement checks
 place: synth flow-place
