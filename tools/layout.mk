@@ -85,6 +85,9 @@ flow-paths:
 
 # Placed netlist with the stitched chains, for the equivalence check
 NETLIST_DB ?= 3_place.odb
+$(LAYOUT_RESULTS)/3_place.odb:
+	@echo "No placed design in $(LAYOUT_RESULTS): run flow-place first"; exit 1
+
 $(LAYOUT_WORK)/pbuf_placed.v: $(LAYOUT_RESULTS)/3_place.odb
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) \
 	  NETLIST_DB=$(NETLIST_DB) NETLIST_OUT=$(abspath $@) RUN_LOG_NAME_STEM=netlist_$(basename $(NETLIST_DB))
