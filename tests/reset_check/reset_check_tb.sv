@@ -1,0 +1,212 @@
+// Four-state reset check bench
+
+`timescale 1ns/1fs
+
+module reset_check_tb;
+
+  localparam real CORE_NS = 0.941176;
+  localparam real LANE_NS = 2.560256;
+  localparam real HCLK_NS = 2.0;
+  localparam real RESET_NS = 16 * LANE_NS;
+  localparam int CHECK_CYCLES = 1000;
+  localparam int CONTROLS = 14;
+
+  logic [7:0] rx_clk = '0;
+  logic [7:0] rx_rst_n = '0;
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic hclk = 1'b0;
+  logic hresetn = 1'b0;
+
+  wire [255:0] ch_data [4];
+  wire [3:0] ch_valid;
+  wire [3:0] ch_tag;
+  wire [7:0] fill [4];
+  wire hreadyout;
+  wire [31:0] hrdata;
+  wire hresp;
+  wire [16:0] scan_out;
+
+  logic [7:0] control [CONTROLS];
+  string control_name [CONTROLS];
+  int unknown_samples [CONTROLS];
+  real first_unknown_ns [CONTROLS];
+  real known_from_ns [CONTROLS];
+
+  // Idle words on every lane: control flag high, payload zero, never a marker
+  pbuf dut (
+    .rx_clk     (rx_clk),
+    .rx_rst_n   (rx_rst_n),
+    .rx0_data   (64'd0),
+    .rx1_data   (64'd0),
+    .rx2_data   (64'd0),
+    .rx3_data   (64'd0),
+    .rx4_data   (64'd0),
+    .rx5_data   (64'd0),
+    .rx6_data   (64'd0),
+    .rx7_data   (64'd0),
+    .rx0_ctrl   (1'b1),
+    .rx1_ctrl   (1'b1),
+    .rx2_ctrl   (1'b1),
+    .rx3_ctrl   (1'b1),
+    .rx4_ctrl   (1'b1),
+    .rx5_ctrl   (1'b1),
+    .rx6_ctrl   (1'b1),
+    .rx7_ctrl   (1'b1),
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .ch0_data   (ch_data[0]),
+    .ch1_data   (ch_data[1]),
+    .ch2_data   (ch_data[2]),
+    .ch3_data   (ch_data[3]),
+    .ch0_valid  (ch_valid[0]),
+    .ch1_valid  (ch_valid[1]),
+    .ch2_valid  (ch_valid[2]),
+    .ch3_valid  (ch_valid[3]),
+    .ch0_tag    (ch_tag[0]),
+    .ch1_tag    (ch_tag[1]),
+    .ch2_tag    (ch_tag[2]),
+    .ch3_tag    (ch_tag[3]),
+    .ch0_ready  (1'b1),
+    .ch1_ready  (1'b1),
+    .ch2_ready  (1'b1),
+    .ch3_ready  (1'b1),
+    .fill0      (fill[0]),
+    .fill1      (fill[1]),
+    .fill2      (fill[2]),
+    .fill3      (fill[3]),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (1'b0),
+    .haddr      (32'd0),
+    .htrans     (2'd0),
+    .hwrite     (1'b0),
+    .hsize      (3'd2),
+    .hburst     (3'd0),
+    .hprot      (4'd0),
+    .hwdata     (32'd0),
+    .hready     (1'b1),
+    .hreadyout  (hreadyout),
+    .hrdata     (hrdata),
+    .hresp      (hresp),
+    .scan_clk   (1'b0),
+    .scan_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (17'd0),
+    .scan_out   (scan_out)
+  );
+
+  // Clocks, each lane at the slowest lane period and its own phase
+  always #(CORE_NS / 2) core_clk = ~core_clk;
+  always #(HCLK_NS / 2) hclk = ~hclk;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_clock
+    initial begin
+      #(0.3 * lane);
+      forever #(LANE_NS / 2) rx_clk[lane] = ~rx_clk[lane];
+    end
+  end
+
+  // Gather the control outputs
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      control[slice] = {7'd0, ch_valid[slice]};
+      control[4 + slice] = {7'd0, ch_tag[slice]};
+      control[8 + slice] = fill[slice];
+    end
+    control[12] = {7'd0, hreadyout};
+    control[13] = {7'd0, hresp};
+  end
+
+  initial begin
+    for (int slice = 0; slice < 4; slice++) begin
+      control_name[slice] = $sformatf("ch%0d_valid", slice);
+      control_name[4 + slice] = $sformatf("ch%0d_tag", slice);
+      control_name[8 + slice] = $sformatf("fill%0d", slice);
+    end
+    control_name[12] = "hreadyout";
+    control_name[13] = "hresp";
+  end
+
+  function automatic int unknown_bits(logic [255:0] value, int width);
+    int count = 0;
+    for (int index = 0; index < width; index++) begin
+      if ($isunknown(value[index])) count++;
+    end
+    return count;
+  endfunction
+
+  initial begin
+    real released;
+    int failed;
+
+    for (int index = 0; index < CONTROLS; index++) begin
+      unknown_samples[index] = 0;
+      first_unknown_ns[index] = -1.0;
+      known_from_ns[index] = 0.0;
+    end
+
+    // Hold every reset low together for 16 cycles of the slowest clock
+    $display("reset_check: all resets low for %0.3f ns, clocks running", RESET_NS);
+    fork
+      begin
+        #(RESET_NS);
+      end
+      forever begin
+        @(negedge core_clk);
+        for (int index = 0; index < CONTROLS; index++) begin
+          if ($isunknown(control[index])) known_from_ns[index] = $realtime;
+        end
+      end
+    join_any
+    disable fork;
+    rx_rst_n = 8'hFF;
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    released = $realtime;
+    $display("reset_check: resets released at %0.3f ns, checking %0d core cycles", released, CHECK_CYCLES);
+
+    // Sample the control outputs in the middle of every core cycle
+    for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
+      @(negedge core_clk);
+      for (int index = 0; index < CONTROLS; index++) begin
+        if ($isunknown(control[index])) begin
+          if (unknown_samples[index] == 0) first_unknown_ns[index] = $realtime - released;
+          unknown_samples[index]++;
+        end
+      end
+      if (cycle % 250 == 249) $display("reset_check: %0d of %0d cycles after release", cycle + 1, CHECK_CYCLES);
+    end
+
+    // Report every control output
+    failed = 0;
+    for (int index = 0; index < CONTROLS; index++) begin
+      if (unknown_samples[index] == 0) begin
+        $display("reset_check: %0s known after release (last unknown %0.3f ns after the resets fell)",
+                 control_name[index], known_from_ns[index]);
+      end else begin
+        $display("reset_check: %0s FAILED: unknown in %0d of %0d samples, first %0.3f ns after release",
+                 control_name[index], unknown_samples[index], CHECK_CYCLES, first_unknown_ns[index]);
+        failed++;
+      end
+    end
+
+    // Data outputs are only reported
+    for (int slice = 0; slice < 4; slice++) begin
+      $display("reset_check: information: ch%0d_data has %0d of 256 bits unknown at the end",
+               slice, unknown_bits(ch_data[slice], 256));
+    end
+    $display("reset_check: information: hrdata has %0d of 32 bits unknown at the end",
+             unknown_bits(256'(hrdata), 32));
+    $display("reset_check: information: scan_out has %0d of 17 bits unknown at the end",
+             unknown_bits(256'(scan_out), 17));
+
+    if (failed != 0) begin
+      $error("reset_check: %0d control outputs unknown after reset", failed);
+      $display("RESET CHECK FAIL");
+    end else begin
+      $display("RESET CHECK PASS");
+    end
+    $finish;
+  end
+
+endmodule
