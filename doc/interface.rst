@@ -65,7 +65,8 @@ Channel ports
 
 A beat is transferred on a rising edge of ``core_clk`` where ``chS_valid`` and
 ``chS_ready`` are both high. While ``chS_valid`` is high and ``chS_ready`` is
-low, ``chS_data``, ``chS_tag`` and ``chS_valid`` hold. A cell is two beats in
+low, ``chS_data``, ``chS_tag`` and ``chS_valid`` hold. From the end of a core
+reset until the first beat, ``chS_tag`` is 0 and ``chS_data`` is undefined. A cell is two beats in
 a row on one channel, ``chS_tag`` low and then high, and the two beats of a
 cell are never split by a beat of another cell. ``chS_valid`` can fall between
 the two beats of a cell.

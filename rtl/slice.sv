@@ -149,8 +149,11 @@ module slice #(
         end
     end
 
+    // Clear the tag so that chS_tag is known from reset, while valid is low
     always_ff @(posedge core_clk) begin
-        if (drain) begin
+        if (!rst_n) begin
+            read_tag <= 1'b0;
+        end else if (drain) begin
             read_tag <= read_pointer[0];
         end
     end
