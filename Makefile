@@ -7,12 +7,15 @@ export TMPDIR := /tmp
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/sim_checks.mk
+include tests/checks.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pbuf.toml
 PYTEST ?= python3 -m pytest
 
-.PHONY: help ci unit function place early equiv-placed picture model clean
+.PHONY: help ci unit function place placed-netlist scan-flush-placed early equiv-placed picture model clean
 
 help:
 	@echo "make ci           what CI runs: unit tests, bench and mutants, placement, equivalence, early sign-off"
@@ -22,31 +25,42 @@ help:
 	@echo "make equiv-placed equivalence of the placed, scanned netlist with the RTL"
 	@echo "make picture      layout picture of the placed design"
 	@echo "make sim          every bench run in the four-state simulator"
+	@echo "make reset-check  four-state check that no control output is unknown after reset"
+	@echo "make scan-flush   scan shift through every chain of NETLIST"
+	@echo "make own-checks   Gray buses, synchronizers, clock insertion and skew, SLVT, utilization"
 	@echo "make model        protocol models (outside CI)"
 
 # What CI runs: the bench and mutants beside the layout, then the checks of
 # the placed design
-CI_STEPS := unit function place equiv-placed early
+CI_STEPS := unit reset-check function place scan-flush-placed equiv-placed early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # Unit tests of the reference model and of the floorplan check
 unit:
-	@echo "unit: reference model"
-	$(PYTEST) -q tests/test_model.py
+	@echo "unit: reference model and scan scripts"
+	$(PYTEST) -q tests/test_model.py tests/test_scan_scripts.py
 
 # Bench and mutants on the RTL
 function:
-	@echo "function: bench and mutants"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/function
+	@echo "function: bench, coverage and mutants"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
 
 # Synthesis, floorplan and placement with the placement checks
 place: synth flow-place
-	@echo "place: floorplan check tests"
-	$(PYTEST) -q tests/test_floorplan_check.py
+	@echo "place: floorplan check and own timing check tests"
+	$(PYTEST) -q tests/test_floorplan_check.py tests/test_own_checks.py
+
+# Netlist of the placed design, with its scan chains
+placed-netlist: place
+	$(MAKE) --no-print-directory $(LAYOUT_WORK)/pbuf_placed.v
+
+# Scan flush through every chain of the placed netlist
+scan-flush-placed: placed-netlist
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(LAYOUT_WORK)/pbuf_placed.v
 
 # Placed netlist, with its scan chains, against the RTL
-equiv-placed: place $(LAYOUT_WORK)/pbuf_placed.v
+equiv-placed: placed-netlist
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_WORK)/pbuf_placed.v EQUIV_SCAN=1 EQUIV_DIR=build/equiv_placed
 
 # Early sign-off on the placed DEF
