@@ -99,3 +99,11 @@ sim:
 	  else echo "sim: $$args FAILED (exit $$status), see $(SIM_DIR)/$$name.log"; failed=$$((failed + 1)); fi; \
 	done < $(SIM_DIR)/runs.txt; \
 	echo "sim: $$failed failed"; test $$failed -eq 0
+
+# Every command that the build and its checks run
+TOOLS_NEEDED = signoff $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) openroad verilator
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOLS_NEEDED); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is missing"; exit 1; }; \
+	done; echo "tools: $(TOOLS_NEEDED) present"
