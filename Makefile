@@ -32,7 +32,7 @@ help:
 
 # What CI runs: the bench and mutants beside the layout, then the checks of
 # the placed design
-CI_STEPS := unit reset-check function place scan-flush-placed equiv-placed early
+CI_STEPS := tools-check unit reset-check function place scan-flush-placed equiv-placed early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
