@@ -13,8 +13,9 @@ LAYOUT_REPORTS := $(abspath $(LAYOUT_WORK))/reports/asap7/pbuf/base
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The netlist and constraints enter the flow as its synthesis results, and
-# -o keeps the flow from running its own synthesis on each call.
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# -o keeps the flow from running its own synthesis on each call. The flow's
+# stages run one at a time, even under a parallel make.
+LAYOUT_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(LAYOUT_WORK)) \
   OPENROAD_EXE=$(LAYOUT_EXE) \
