@@ -24,11 +24,26 @@ Item               Result
 ================== ============
 Placed cells       40,577 (and 5,791 taps)
 Cell area          7,257 um2, 35.7% of the rows
-SLVT               7.3% of instances
+SLVT               8.3% of instances, taps not counted
 Scan chains        17, of 85 to 1,345 flops
 Floorplan check    passed
 Equivalence        placed netlist with chains equal to the RTL
 ================== ============
 
-The placed netlist was proved equal to the RTL with ``scan_en`` held low. Hold,
-routing and the clock tree were not run.
+The placed netlist was proved equal to the RTL with ``scan_en`` held low, and
+a scan flush passed through all 17 chains of it. The project's timing checks
+(``make own-checks``) on this placement, with ideal clocks and wires estimated
+from the placement, gave:
+
+=============================== ================= =================
+Item                            Worst             Limit
+=============================== ================= =================
+Gray bus delay, launch to sync  163.5 ps          700 ps
+Gray bus spread                 43.4 ps           250 ps
+Flag read delay                 465.1 ps (lane 7) 700 ps
+Flag read spread                142.9 ps (lane 1) 250 ps
+Synchronizer first-stage slack  595.7 ps          470 ps or more
+Clock insertion and skew        no tree (fails)   350 ps, 80 ps
+=============================== ================= =================
+
+Hold, routing and the clock tree were not run.

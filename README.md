@@ -19,7 +19,7 @@ strip at the east.*
 The design is **not signed off**. It has reached detailed placement on the
 designed floorplan. The clock trees, routing, GDS and the whole sign-off run
 are not done yet, so every layout, timing and power target below that needs
-them is open. The figures come from commit `3d0a8d4`.
+them is open, and the figures taken after placement use ideal clocks. The figures come from commit `3d0a8d4`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -28,9 +28,9 @@ them is open. The figures come from commit `3d0a8d4`.
 | Setup at SS, placed (trial bar) | -47 ps or better, ideal clocks | -44.0 ps, TNS -44.0 ps | run 006 |
 | Setup and hold at SS and FF, signed off | no negative slack | not run | |
 | Clock insertion and skew | 350 ps and 80 ps or less | not run | |
-| Gray-bus spread and delay | 250 ps spread, 700 ps delay | bounded to 700 ps in the constraints; not measured | |
-| Synchronizer first-stage slack | 470 ps or more | not measured | |
-| SLVT share | at most 28% of instances | 7.3% after placement | run 006 |
+| Gray-bus spread and delay | 250 ps spread, 700 ps delay | after placement with ideal clocks: Gray buses 43.4 ps and 163.5 ps at worst, flag reads 142.9 ps and 465.1 ps; not yet with a clock tree | run 006, `make own-checks` |
+| Synchronizer first-stage slack | 470 ps or more | 595.7 ps at worst after placement, ideal clocks | run 006, `make own-checks` |
+| SLVT share | at most 28% of instances | 8.3% after placement (taps not counted) | run 006, `make own-checks` |
 | Starting utilization and outline | 53%, about 1.5:1 | 53.0%, core 155.36 x 233.01 um | run 006 |
 | Signal layers | M1 to M7, M8 and M9 power | flow settings and placed pins checked | run 006 |
 | Static IR drop | 3% or less per rail | not run | |
@@ -40,9 +40,10 @@ them is open. The figures come from commit `3d0a8d4`.
 
 Closed: the specification and the review table, the protocol models, the
 reference model, the full RTL and its bench, the constraints of both modes,
-and placement on the designed floorplan. Open: the clock trees, routing, GDS,
-the whole sign-off in both modes, the project's own timing scripts (insertion
-and skew, Gray buses, synchronizer slack) and IR drop. The failing path after
+placement on the designed floorplan, the scan flush of all 17 chains, and the
+four-state reset check. Open: the clock trees, routing, GDS, the whole
+sign-off in both modes, the clock insertion and skew check (it fails until a
+tree is built), and IR drop. The failing path after
 placement and its cause are in `runs/006-wider-output-strip.rst`.
 
 ## Using it
