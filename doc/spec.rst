@@ -229,7 +229,12 @@ buffer and merge cells across the gap. Each lane's markers (counted once, when
 they leave the lane pipeline, in search and in lock) and overflow events are
 counted in its ``LANE_l`` register. The overflow toggle, like the write
 pointer, is cleared only when the lane and the core are both in reset, so a
-lane reset alone never shows the core a false overflow.
+lane reset alone never shows the core a false overflow. A buffer that fills
+while the core is not reading the lane refuses at least three words, because
+the write side sees the commit pointer through a two-flop synchronizer.
+
+Markers need not come at a fixed spacing. The block checks only that, in
+lock, all eight lanes show their markers at the same position.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~
@@ -238,7 +243,9 @@ Lane reset alone
 freezes. The read side sees the lane's reset status through a synchronizer,
 stops reading that lane, and the aligner drops lock on every lane. While the
 status is seen, the read side loads both read pointers from the synchronized
-write pointer, so the buffer is empty when the lane restarts. The block then
+write pointer, so the buffer is empty when the lane restarts. Words on the
+first four edges of ``rx_clk[l]`` after ``rx_rst_n[l]`` rises are not
+written. The block then
 realigns at the next markers. The write pointer is cleared only when the lane
 and the core are both in reset, which happens at power-up.
 
@@ -267,7 +274,8 @@ unless every slice is full, so the 16-cell rule never changes a choice while
 all channels drain. It does not bound the spread when a channel stalls: the
 stalled slice keeps its cells while the others drain, and the spread can then
 reach 128. Cells keep flowing to the other slices, which is the purpose of the
-choice. The dispatcher model proves that each cell goes to a slice at the
+choice. With every channel stalled, ``fillS`` shows each cell added to the
+least-filled slice, the lowest number among equals. The dispatcher model proves that each cell goes to a slice at the
 least count and that its true occupancy is at most the least plus two.
 
 When no slice is eligible, the dispatcher holds the cell, keeps its stamped

@@ -8,7 +8,7 @@ module pbuf_tb;
   localparam int SLICES = 4;
   localparam int MAX_CELLS = 16384;
   localparam int RING = 4096;
-  localparam int WINDOWS = 32;
+  localparam int WINDOWS = 48;
   localparam logic [63:0] MARKER_BASE = 64'hA5C3_5A3C_96E1_0F00;
   localparam logic [31:0] ID_VALUE = 32'h5042_5546;
   localparam logic [31:0] SEQ_MAX = 32'hFFFF_FFFF;
@@ -619,6 +619,9 @@ module pbuf_tb;
   bit even_fill = 1'b0;
   int half_cells_lost = 0;
   int beats_on [SLICES];
+  bit least_choice = 1'b0;
+  int least_choices = 0;
+  logic [7:0] fill_before [SLICES];
 
   function automatic void check_cell(input logic [511:0] merged, input int channel);
     int c;
@@ -741,6 +744,33 @@ module pbuf_tb;
         end
       end
     end
+
+    // With nothing draining, each cell raises the least fill, the lowest slice among equals
+    if (monitor_on && least_choice && core_rst_n) begin
+      int least;
+      int rose;
+      least = 256;
+      rose = 0;
+      for (int s = 0; s < SLICES; s++) if (int'(fill_before[s]) < least) least = int'(fill_before[s]);
+      for (int s = 0; s < SLICES; s++) begin
+        if (fill[s] === fill_before[s]) continue;
+        rose++;
+        if (fill[s] !== fill_before[s] + 8'd1) begin
+          fail($sformatf("fill%0d went from %0d to %0d with every channel stalled", s, fill_before[s], fill[s]));
+        end else if (int'(fill_before[s]) != least) begin
+          fail($sformatf("cell placed in slice %0d with fills %0d %0d %0d %0d", s,
+                         fill_before[0], fill_before[1], fill_before[2], fill_before[3]));
+        end else begin
+          for (int t = 0; t < s; t++) begin
+            if (int'(fill_before[t]) == least)
+              fail($sformatf("cell placed in slice %0d, not the lower slice %0d of equal fill %0d", s, t, least));
+          end
+          least_choices++;
+        end
+      end
+      if (rose > 1) fail($sformatf("%0d fills rose in one cycle", rose));
+    end
+    for (int s = 0; s < SLICES; s++) fill_before[s] = fill[s];
   end
 
   // AHB response form and reset behaviour
@@ -915,6 +945,36 @@ module pbuf_tb;
     while (max_delivered_pos < target && $realtime < give_up) #(20.0);
     if (max_delivered_pos < target) fail($sformatf("no cell after position %0d delivered: lanes never relocked", target));
   endtask
+
+  task automatic wait_lane_position(input int lane, input int position, input real limit_ns);
+    real give_up;
+    give_up = $realtime + limit_ns;
+    while (lane_pos_now[lane] < position && $realtime < give_up) begin
+      @(negedge rx_clk[lane]);
+      #(0.05);
+    end
+    if (lane_pos_now[lane] < position) fail($sformatf("lane %0d never reached position %0d", lane, position));
+  endtask
+
+  // Stop every lane clock but one; the paused lanes lose the words of the pause
+  task automatic pause_other_lanes(input int lane, output int first_missing);
+    for (int l = 0; l < LANES; l++) if (l != lane) lane_pause[l] = 1'b1;
+    #(1.1 * LANE_SLOW_NS);
+    first_missing = 32'h7FFF_FFFF;
+    for (int l = 0; l < LANES; l++) begin
+      if (l != lane && lane_pos_now[l] < first_missing) first_missing = lane_pos_now[l];
+    end
+  endtask
+
+  task automatic resume_other_lanes(input int lane);
+    for (int l = 0; l < LANES; l++) if (l != lane) lane_pause[l] = 1'b0;
+  endtask
+
+  // Put a marker at a position not yet sent on any lane
+  function automatic void place_marker(input int position);
+    if (position <= decided) fail($sformatf("marker at position %0d comes too late, %0d already sent", position, decided));
+    next_marker = position;
+  endfunction
 
   // Reset sequences
 
@@ -1180,6 +1240,87 @@ module pbuf_tb;
     expect_lock_losses();
   endtask
 
+  // Bring every lane to within two words of the least skew while RX_ENABLE is low
+  task automatic close_up_skew();
+    int least;
+    $display("%0.1f ns: RX_ENABLE low; every lane moved to within two words of the least skew", $realtime);
+    reg_write(REG_CONTROL, 32'h0);
+    open_disruption(lane_position_max() + 4);
+    lock_losses++;
+    least = lane_skew[0];
+    for (int l = 1; l < LANES; l++) if (lane_skew[l] < least) least = lane_skew[l];
+    for (int l = 0; l < LANES; l++) lane_skew[l] = least - random_below(3);
+    #(60 * LANE_SLOW_NS);
+    end_hard_window(lane_position_min() - 8);
+    reg_write(REG_CONTROL, 32'h1);
+    close_after_words(12);
+    wait_recovered(4000.0);
+    expect_locked("after the skew was closed up");
+    expect_lock_losses();
+  endtask
+
+  // The other lanes pause, and the lone lane is reset with 62 unread words in its
+  // buffer, its marker fourth from the end. The buffer must come back empty, or the
+  // lane would hold at that old marker and lock with the next marker of the others.
+  task automatic reset_with_stale_marker(input int lane);
+    int first_missing;
+    int stale;
+    int fresh;
+    real asserted;
+    pause_other_lanes(lane, first_missing);
+    open_disruption(first_missing);
+    lock_losses++;
+    stale = first_missing + 58;
+    place_marker(stale);
+    $display("%0.1f ns: lane %0d alone from position %0d, reset with its marker at %0d unread", $realtime, lane, first_missing, stale);
+
+    // the core has read every lane up to first_missing - 1, so 62 words are waiting
+    wait_lane_position(lane, first_missing + 61, 1000.0);
+    rx_rst_n[lane] = 1'b0;
+    asserted = $realtime;
+
+    // restart the other lanes once the core has dropped lock
+    #(6.0);
+    resume_other_lanes(lane);
+    wait_until(asserted + RESET_MIN_NS + 0.5 * random_real());
+    rx_rst_n[lane] = 1'b1;
+
+    // every lane gets its next marker a few words later
+    fresh = decided + 6;
+    place_marker(fresh);
+    end_hard_window(fresh);
+    close_disruption();
+    wait_recovered(4000.0);
+    expect_locked("after the reset with a stale marker");
+    expect_lock_losses();
+  endtask
+
+  // A word that reaches the pins before the fifth edge after the reset pin rises
+  // is not written. Release three edges ahead of a marker, so the lanes can only
+  // align at the marker after it.
+  task automatic reset_released_before_marker(input int lane);
+    int marker;
+    marker = decided + 50;
+    place_marker(marker);
+    wait_lane_position(lane, marker - 21, 1000.0);
+    $display("%0.1f ns: lane %0d reset, released three edges before its marker at position %0d", $realtime, lane, marker);
+    rx_rst_n[lane] = 1'b0;
+    open_disruption(lane_pos_now[lane] + 4);
+    lock_losses++;
+    wait_lane_position(lane, marker - 3, 1000.0);
+    @(posedge rx_clk[lane]);
+    #(0.25 * lane_period[lane]);
+    rx_rst_n[lane] = 1'b1;
+
+    // no cell until the marker after
+    wait_lane_position(lane, marker + 12, 1000.0);
+    window_hard_to[open_window] = marker + marker_spacing;
+    close_disruption();
+    wait_recovered(4000.0);
+    expect_locked("after the reset released before a marker");
+    expect_lock_losses();
+  endtask
+
   task automatic test_lane_reset();
     int lane;
     int first;
@@ -1204,6 +1345,15 @@ module pbuf_tb;
     end
     lane = random_below(LANES);
     lane_reset_pulse(lane, 200, 1'b1);
+
+    // each lane reset with an unread marker deep in its buffer, then released just before a marker
+    close_up_skew();
+    first = random_below(LANES);
+    for (int k = 0; k < LANES; k++) begin
+      lane = (first + 3 * k) % LANES;
+      reset_with_stale_marker(lane);
+      reset_released_before_marker(lane);
+    end
     wait_cells_sent(cells_sent + 100, 5000.0);
     drain();
     final_checks();
@@ -1430,7 +1580,47 @@ module pbuf_tb;
     final_checks();
   endtask
 
-  // Test: markers withheld, a long lane reset, a paused lane clock and RX_ENABLE
+  // Test: markers withheld, a long lane reset, paused lanes and RX_ENABLE
+
+  // The other lanes pause until the lone lane overflows. Its words are refused,
+  // not written over unread ones, so every refused word is counted.
+  task automatic lone_lane_overflow(input int lane);
+    logic [31:0] lane_start [LANES];
+    logic [31:0] lane_end [LANES];
+    logic [31:0] status;
+    logic [15:0] counted;
+    int first_missing;
+    for (int l = 0; l < LANES; l++) reg_read(REG_LANE + 4 * l, lane_start[l]);
+    pause_other_lanes(lane, first_missing);
+    open_disruption(first_missing);
+    lock_losses++;
+    $display("%0.1f ns: lane %0d alone from position %0d until its buffer overflows", $realtime, lane, first_missing);
+
+    // check that lock is gone before the other lanes restart
+    wait_lane_position(lane, first_missing + 72, 1000.0);
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b0) fail($sformatf("STATUS 0x%08h: still locked after lane %0d overflowed", status, lane));
+    resume_other_lanes(lane);
+    #(2.0 * LANE_SLOW_NS);
+    end_hard_window(lane_position_min());
+    close_after_words(12);
+    wait_recovered(4000.0);
+
+    // The lane sees the commit pointer through a two-flop synchronizer, so the
+    // buffer still looks full at the two edges after the first refused word.
+    for (int l = 0; l < LANES; l++) begin
+      reg_read(REG_LANE + 4 * l, lane_end[l]);
+      counted = lane_end[l][31:16] - lane_start[l][31:16];
+      if (l == lane) begin
+        $display("%0.1f ns:   lane %0d counted %0d refused words", $realtime, lane, counted);
+        if (counted < 16'd3) fail($sformatf("lane %0d counted %0d refused words in one overflow, at least 3 expected", lane, counted));
+      end else if (counted != 16'd0) begin
+        fail($sformatf("paused lane %0d counted %0d overflows", l, counted));
+      end
+    end
+    expect_locked("after the lone lane overflowed");
+    expect_lock_losses();
+  endtask
 
   task automatic test_marker_loss();
     logic [31:0] status;
@@ -1531,6 +1721,26 @@ module pbuf_tb;
       expect_lock_losses();
     end
 
+    // each lane alone until it overflows
+    first = random_below(LANES);
+    for (int k = 0; k < LANES; k++) lone_lane_overflow((first + 3 * k) % LANES);
+
+    // overflow again until the odd lanes have their toggle set and the even lanes clear
+    for (int l = 0; l < LANES; l++) begin
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        reg_read(REG_LANE + 4 * l, lane_after[l]);
+        if (int'(lane_after[l][16]) == l % 2) break;
+        lone_lane_overflow(l);
+      end
+    end
+    for (int l = 0; l < LANES; l++) reg_read(REG_LANE + 4 * l, lane_after[l]);
+    $display("%0.1f ns: overflow toggles of lanes 7 to 0 before the core reset: %b", $realtime,
+             {lane_after[7][16], lane_after[6][16], lane_after[5][16], lane_after[4][16],
+              lane_after[3][16], lane_after[2][16], lane_after[1][16], lane_after[0][16]});
+    for (int l = 0; l < LANES; l++) begin
+      if (int'(lane_after[l][16]) != l % 2) fail($sformatf("lane %0d overflow toggle not brought to %0d", l, l % 2));
+    end
+
     // a core reset keeps the overflow toggles, so no overflow is seen after it
     drops_allowed = 1'b1;
     overflow_possible = 1'b0;
@@ -1592,12 +1802,18 @@ module pbuf_tb;
     $display("%0.1f ns: every channel stalled", $realtime);
     for (int s = 0; s < SLICES; s++) ready_mode[s] = READY_LOW;
     even_fill = 1'b1;
+
+    // once the output queues are full nothing drains
+    #(60.0);
+    least_choice = 1'b1;
     for (int wait_step = 0; wait_step < 500; wait_step++) begin
       if (fill[0] == 8'd128 && fill[1] == 8'd128 && fill[2] == 8'd128 && fill[3] == 8'd128) break;
       #(20.0);
     end
-    $display("%0.1f ns:   every slice full", $realtime);
+    $display("%0.1f ns:   every slice full; %0d cells went to the least-filled slice", $realtime, least_choices);
+    if (least_choices < 400) fail($sformatf("only %0d cells placed while every channel was stalled", least_choices));
     even_fill = 1'b0;
+    least_choice = 1'b0;
     wait_cells_sent(cells_sent + 150, 5000.0);
     reg_read(REG_CELLS_DROPPED, dropped);
     $display("%0.1f ns:   CELLS_DROPPED %0d", $realtime, dropped);
@@ -1820,6 +2036,7 @@ module pbuf_tb;
       delivered_on[s] = 0;
       max_fill[s] = 0;
       beats_on[s] = 0;
+      fill_before[s] = '0;
     end
     for (int q = 0; q < 256; q++) begin
       queue_active[q] = 1'b0;
