@@ -3,7 +3,7 @@ Integration notes
 
 The chip carries eight copies of ``pbuf``, one per ingress link, for a
 1.6 Tb/s buffer over two HBM stacks. This page gives what you need to place
-and connect one copy. The ports and registers are in :doc:`interface`.
+and connect one copy. The ports and registers are in the Interface page.
 
 Placement and pins
 ------------------

@@ -2,7 +2,7 @@ Physical plan
 =============
 
 This page gives the floorplan, the clocking and the power grid of ``pbuf``,
-with the sizes and margins they rest on. The function is in :doc:`spec`.
+with the sizes and margins they rest on. The function is in the specification.
 
 Outline
 -------

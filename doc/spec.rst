@@ -11,8 +11,8 @@ pseudo-channel controller. The chip carries eight instances, one per ingress
 link.
 
 The block is one flat level, ``pbuf``, in ASAP7 at 1.0625 GHz. The ports and
-registers are specified in :doc:`interface`, and the chip-level rules in
-:doc:`integration`.
+registers are specified in the Interface page, and the chip-level rules in
+the integration notes.
 
 Clocks and modes
 ----------------
@@ -103,7 +103,7 @@ Sequence numbers and epoch
 
 The queue table holds, for each of the 256 queues, the next sequence number.
 A cell is stamped with its queue's entry *n*, and the entry is replaced by 1
-if *n* is 2^32-1 and by *n*+1 otherwise. After the table is cleared every
+if *n* is 2^32-1 and by *n* + 1 otherwise. After the table is cleared every
 entry is 0, so a queue's numbers run 0, 1, 2, ... 2^32-1, 1, 2 and so on, and
 0 appears only on the first cell of a queue after a clearing pass.
 
@@ -301,7 +301,7 @@ the pass.
 The queue table is single-port. A cell reads in cycle 3 and writes in cycle 4,
 and the next cell reads no earlier than its cycle 3, two cycles later, so it
 always sees the write. Two cells of one queue back to back are therefore
-numbered *n* and *n*+1.
+numbered *n* and *n* + 1.
 
 Slices
 ------
@@ -470,4 +470,6 @@ the ready input and the data outputs. The fill outputs leave
 ``STAGE_ENTRIES`` sets the depth of each slice's staging FIFO. With writes
 always ahead of drain reads the FIFO never holds more than one half-cell, so
 every value from 1 to 4 meets line rate, and the value is chosen by cell count
-at trial synthesis (see :doc:`plan`).
+at trial synthesis. No value reaches the planned 52,000 placed cells, and four
+entries come nearest (about 40,600 placed cells and 5,800 taps), so
+``STAGE_ENTRIES`` is 4.

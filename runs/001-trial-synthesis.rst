@@ -1,5 +1,5 @@
 Run 001: trial synthesis and the staging depth
-=============================================
+==============================================
 
 The whole RTL was synthesized at the slow corner with each value of
 ``STAGE_ENTRIES`` from 1 to 4 (``make synth-sweep``). The placed count was

@@ -1511,6 +1511,7 @@ module pbuf_tb;
     wait_clock_offset(1);
     hresetn = 1'b1;
     repeat (4) @(posedge hclk);
+    if (hrdata !== 32'd0) fail($sformatf("hrdata is %h after hresetn, not 0", hrdata));
   endtask
 
   task automatic test_ahb_reset();
