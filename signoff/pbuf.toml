@@ -51,3 +51,49 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [20, 20]
 output_pct = [0, 20]
+
+# Crossings, as the specification lists them (Crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane[*].u_rx.wptr_gray", "u_lane[*].u_core.rptr_gray", "u_lane[*].u_rx.overflow_toggle", "u_regs.request_toggle", "u_regs.ack_toggle"]
+reason = "Gray write and commit pointers of the lane buffers, the overflow toggles and the AHB request and acknowledge toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n", "hresetn"]
+to = ["u_lane[*].u_rst.reset_stage1", "u_lane[*].u_rst.reset_stage2", "u_core_rst.reset_stage1", "u_core_rst.reset_stage2", "u_hrst.reset_stage1", "u_hrst.reset_stage2"]
+reason = "reset pins, asserted asynchronously into their domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n", "hresetn"]
+to = ["u_lane[*].u_rst.reset_stage3", "u_core_rst.reset_stage3", "u_hrst.reset_stage3", "u_lane[*].u_core.u_status_sync.sync_stage1", "u_lane[*].u_rx.u_core_status_sync.sync_stage1", "u_regs.u_core_status_sync.sync_stage1"]
+reason = "a reset's status asserts asynchronously through the reset synchronizer's clear, and is taken by two more flops in its own domain and by a two-flop synchronizer in each domain that watches it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst.reset_stage2", "u_lane[*].u_rst.reset_stage2"]
+reason = "reset status of the core and of each lane, into the synchronizers of the domains that watch it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane[*].u_rx.flags"]
+to = ["u_lane[*].u_core.s1_ctrl"]
+reason = "flag array entries are read only after the synchronized write pointer has passed them, and are held until the commit pointer frees them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_index", "u_regs.request_write", "u_regs.request_data"]
+to = ["u_regs.core_index", "u_regs.core_write", "u_regs.core_data"]
+reason = "AHB request held stable in hclk registers from the request toggle until the acknowledge; copied in the core when the synchronized toggle shows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "AHB response held stable in core registers from the acknowledge toggle until the next request; taken in hclk when the synchronized acknowledge shows it"
+
+# Inputs that the specification ignores (Control port)
+[[allow]]
+what = "unread_input"
+names = ["haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]", "htrans[0]"]
+reason = "the control port decodes address bits 7:0 only, ignores hburst and hprot, and treats IDLE and BUSY alike"
