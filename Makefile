@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pbuf.toml
 PYTEST ?= python3 -m pytest
 
-.PHONY: help ci unit function place placed-netlist scan-flush-placed early equiv-placed picture model clean
+.PHONY: help ci unit function place placed-netlist scan-flush-placed early equiv-placed picture bumps model clean
 
 help:
 	@echo "make ci           what CI runs: unit tests, bench and mutants, placement, equivalence, early sign-off"
@@ -68,6 +68,10 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_WORK)/pbuf_placed.def -j 4 --out build/ci/early
 
 picture: flow-picture
+
+# Bump source points for the IR-drop check, from the placed power grid
+bumps: place
+	python3 scripts/bump_sources.py $(LAYOUT_WORK)/pbuf_placed.def signoff/bumps.toml
 
 model:
 	$(MAKE) -f model/model.mk model

@@ -1,4 +1,4 @@
-include = "signoff/pbuf.limits.toml"
+include = ["signoff/pbuf.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [vars]
