@@ -7,10 +7,17 @@ LAYOUT_NETLIST ?= build/synth/pbuf.v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_RESULTS := $(abspath $(LAYOUT_WORK))/results/asap7/pbuf/base
 LAYOUT_REPORTS := $(abspath $(LAYOUT_WORK))/reports/asap7/pbuf/base
+LAYOUT_LOGS := $(abspath $(LAYOUT_WORK))/logs/asap7/pbuf/base
 
 # The platform resets DONT_USE_CELLS, so the list goes on the command line.
 # DFFHQx4 has no scan twin.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it.
+# CTS_ARGS replaces the flow's own options, so they are repeated, and the
+# buffer list and the bound are taken from config.mk inside the flow.
+LAYOUT_CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
+  -buf_list {$$(CTS_BUF_LIST)} -max_skew $$(PBUF_CLOCK_SKEW)
 
 # The netlist and constraints enter the flow as its synthesis results, and
 # -o keeps the flow from running its own synthesis on each call. The flow's
@@ -22,6 +29,7 @@ LAYOUT_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # The placement checks, on constraints of your choice
@@ -29,7 +37,7 @@ LAYOUT_CHECK_SDC ?= $(LAYOUT_SDC)
 LAYOUT_CHECK = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/check_place.tcl) \
   CHECK_DB=3_place.odb CHECK_SDC=$(abspath $(LAYOUT_CHECK_SDC)) RUN_LOG_NAME_STEM=3_6_check
 
-.PHONY: flow-floorplan flow-place flow-check flow-picture
+.PHONY: flow-floorplan flow-place flow-check flow-picture flow-cts flow-route flow-final flow-clocks
 
 # A changed netlist starts the layout again. The constraints are sourced from
 # their own folder, so that they find their helpers.
@@ -42,15 +50,26 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.v
 
 # The flow does not follow its settings and hooks, so a hook whose content
 # changed drops the first stage that reads it, and the flow redoes that stage
-# and all after it. A new date alone drops nothing.
-LAYOUT_HOOKS := config.mk:2_1_floorplan floorplan.tcl:2_1_floorplan \
+# and all after it. A new date alone drops nothing. config.mk is split at its
+# stage headings, and only its settings count, not its comments.
+LAYOUT_HOOKS := floorplan.tcl:2_1_floorplan \
   macros.tcl:2_2_floorplan_macro pins.tcl:2_2_floorplan_macro \
-  pdn.tcl:2_4_floorplan_pdn scan.tcl:2_4_floorplan_pdn
+  pdn.tcl:2_4_floorplan_pdn scan.tcl:2_4_floorplan_pdn \
+  cts.tcl:4_1_cts post_cts.tcl:4_1_cts report_clocks.tcl:4_1_cts \
+  modes.tcl:4_1_cts route.tcl:5_1_grt final.tcl:6_1_fill
+LAYOUT_CONFIG_HEADINGS := Clock tree|Global routing|Detailed routing|Finishing
+LAYOUT_CONFIG_STAGES := 2_1_floorplan 4_1_cts 5_1_grt 5_2_route 6_1_fill
 LAYOUT_STALE = mkdir -p $(LAYOUT_RESULTS); for hook in $(LAYOUT_HOOKS); do \
 	  file=flow/$${hook%%:*}; stage=$(LAYOUT_RESULTS)/$${hook\#*:}.odb; \
 	  record=$(LAYOUT_RESULTS)/hook_$${hook%%:*}.sha256; \
 	  sum=$$(sha256sum $$file); \
 	  if [ "$$(cat $$record 2>/dev/null)" != "$$sum" ]; then rm -f $$stage; echo "$$sum" > $$record; fi; \
+	done; \
+	section=0; for stage in $(LAYOUT_CONFIG_STAGES); do \
+	  record=$(LAYOUT_RESULTS)/hook_config.mk_$$stage.sha256; \
+	  sum=$$(awk -v want=$$section '/^\# ($(LAYOUT_CONFIG_HEADINGS))$$/ {s++} s == want && !/^\#/ && NF' flow/config.mk | sha256sum); \
+	  if [ "$$(cat $$record 2>/dev/null)" != "$$sum" ]; then rm -f $(LAYOUT_RESULTS)/$$stage.odb; echo "$$sum" > $$record; fi; \
+	  section=$$((section + 1)); \
 	done
 
 flow-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -92,3 +111,34 @@ $(LAYOUT_RESULTS)/3_place.odb:
 $(LAYOUT_WORK)/pbuf_placed.v: $(LAYOUT_RESULTS)/3_place.odb
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) \
 	  NETLIST_DB=$(NETLIST_DB) NETLIST_OUT=$(abspath $@) RUN_LOG_NAME_STEM=netlist_$(basename $(NETLIST_DB))
+
+# Clock trees, with the macro clock pins hung on their leaves and timing
+# repaired after the constraints are read again, then the clock check
+flow-cts: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	@$(LAYOUT_STALE)
+	$(LAYOUT_MAKE) cts
+	$(MAKE) --no-print-directory -f tools/layout.mk flow-clocks CLOCK_DB=4_cts.odb
+
+# Global and detailed routing and filler cells, then a DEF of the routed design
+# for sign-off runs between layouts
+flow-route: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	@$(LAYOUT_STALE)
+	$(LAYOUT_MAKE) route
+	$(LAYOUT_MAKE) 5_route.odb.def
+	grep -E "GRT-9010|GRT-9011|GRT-0018" $(LAYOUT_LOGS)/5_1_grt.log | tail -3
+	grep -E "DRT-0199" $(LAYOUT_LOGS)/5_2_route.log | tail -1
+
+# Final database, DEF, netlist and parasitics, and the merged GDS
+flow-final: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	@$(LAYOUT_STALE)
+	$(LAYOUT_MAKE) finish
+	ls -l $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds
+
+# Insertion delay and skew of each clock at the slow corner, registers and
+# macro clock pins together; CLOCK_EXTRACT=1 extracts a routed database
+CLOCK_DB ?= 4_cts.odb
+CLOCK_EXTRACT ?= 0
+flow-clocks:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/report_clocks.tcl) \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(basename $(CLOCK_DB)).sdc CLOCK_EXTRACT=$(CLOCK_EXTRACT) \
+	  RUN_LOG_NAME_STEM=clocks_$(basename $(CLOCK_DB))
