@@ -58,3 +58,38 @@ export POST_GLOBAL_PLACE_TCL = $(PBUF_FLOW)/scan.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# LVT buffers only, and a bound on skew in ps, so that the tree builder
+# does not spend skew on slack. The register file and memory clock pins are
+# held off the tree and get buffers of their own beside its leaves after it
+# (cts.tcl, post_cts.tcl).
+export CTS_BUF_LIST    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export PBUF_CLOCK_SKEW = 40
+export PRE_CTS_TCL     = $(PBUF_FLOW)/cts.tcl
+export POST_CTS_TCL    = $(PBUF_FLOW)/post_cts.tcl
+
+# The flow's own repair after the tree would time the ports against the clock
+# source. post_cts.tcl reads the constraints again once the tree stands, so
+# that port budgets count from its mean arrival, adds shift mode, and repairs
+# both (modes.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export PBUF_SDC_FILE          = $(PBUF_ROOT)/constraints/func.sdc
+export PBUF_SHIFT_SDC_FILE    = $(PBUF_ROOT)/constraints/shift.sdc
+export HOLD_SLACK_MARGIN      = 5
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PBUF_FLOW)/route.tcl
+
+# ASAP7 has no antenna rules, so antenna repair only costs router passes.
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed routing
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Fill with filler cells alone, since decap cells put in after routing can
+# break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(PBUF_FLOW)/final.tcl

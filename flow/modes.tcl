@@ -1,0 +1,18 @@
+# Functional and shift constraints
+
+# Read the functional constraints again with the tree built, so that port
+# budgets count from its mean arrival. The first named mode takes the place of
+# the default one and drops the constraints that were read with the design.
+set ::clock_tree_built 1
+set_mode func
+source $::env(PBUF_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Time shift mode beside it, so that hold repair also covers the paths
+# between trees that scan_clk clocks together in shift
+set_mode shift
+source $::env(PBUF_SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
