@@ -20,7 +20,25 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
 005   counters with wide-AND   detailed place   -77.5     -206.9    --     --       --    40,610       7,245
       carries
 006   output strip 22.5 um     detailed place   -44.0     -44.0     --     --       --    40,577       7,257
+007   clock trees: lane        clock tree       +3.0      0         +8.1   --       --    45,002       7,511
+      registers in their
+      bands, ICGx4 LVT, macro
+      clock buffers
+008   routed, first sign-off   GDS              +18.8     0         -110.5 2 edges  0     46,495       7,642
+      timing
+009   port buffers, shift      GDS              +6.9      0         +8.4   2 edges  0     48,472       7,798
+      mode in hold repair
+010   x8 drivers in the        GDS              +18.2     0         +10.3  3 edges  0     48,119       7,830
+      scan_mode tree
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are
-synthesized cells.
+synthesized cells. From run 007 on, cells and area leave out taps and
+fillers, and area sums the cells' LEF sizes. The figures of runs 002 to 006
+are the flow's design area less the macros, which counts the taps (169 um2).
+
+Run 007 gives setup and hold from wires estimated on the placement, with
+propagated clocks and both corners. From run 008 on, WNS, TNS and hold are
+sign-off's (extracted wires, both modes, SS, TT and FF), WNS being setup in
+the functional mode at SS. Overflow counts gcell edges over the adjusted
+capacity after global routing, and DRC the router's violations.
