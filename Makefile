@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/pbuf.toml
 PYTEST ?= python3 -m pytest
 
-.PHONY: help ci unit function place placed-netlist scan-flush-placed early equiv-placed picture bumps model clean
+.PHONY: help ci unit function place placed-netlist scan-flush-placed early equiv-placed signoff picture bumps model clean
 
 help:
 	@echo "make ci           what CI runs: unit tests, bench and mutants, placement, equivalence, early sign-off"
@@ -29,6 +29,7 @@ help:
 	@echo "make scan-flush   scan shift through every chain of NETLIST"
 	@echo "make own-checks   Gray buses, synchronizers, clock insertion and skew, SLVT, utilization"
 	@echo "make model        protocol models (outside CI)"
+	@echo "make signoff      every stage to GDS, the own checks and the whole sign-off (outside CI)"
 
 # What CI runs: the bench and mutants beside the layout, then the checks of
 # the placed design
@@ -66,6 +67,15 @@ equiv-placed: placed-netlist
 # Early sign-off on the placed DEF
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_WORK)/pbuf_placed.def -j 4 --out build/ci/early
+
+# Every stage from the RTL to GDS, then the project's own checks and the
+# whole sign-off
+signoff: place
+	$(MAKE) --no-print-directory flow-final
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(LAYOUT_RESULTS)/6_final.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/pbuf
 
 picture: flow-picture
 
