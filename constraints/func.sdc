@@ -27,16 +27,13 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # functional clock and every reset synchronizer is in use
 set_case_analysis 0 [get_ports scan_mode]
 
-# Hold the other test inputs. The layout flow sets SCAN_INPUTS_FREE=1 to leave
-# them free, so that it buffers the scan_en and scan_clk nets as data nets.
-if {!([info exists ::env(SCAN_INPUTS_FREE)] && $::env(SCAN_INPUTS_FREE))} {
-    # Functional operation keeps scan_en low, so scan flip-flops take their
-    # data input and the clock gates follow their enables
-    set_case_analysis 0 [get_ports scan_en]
-    # The tester leaves scan_clk low in functional operation, and the test
-    # clock muxes do not select it
-    set_case_analysis 0 [get_ports scan_clk]
-}
+# Functional operation keeps scan_en low, so scan flip-flops take their data
+# input and the clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+# The tester leaves scan_clk low in functional operation, and the test clock
+# muxes do not select it
+set_case_analysis 0 [get_ports scan_clk]
 
 source [file join $constraints_dir common.tcl]
 
