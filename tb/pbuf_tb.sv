@@ -701,9 +701,9 @@ module pbuf_tb;
           fail($sformatf("channel %0d: beat changed while ready was low", s));
       end
 
-      // take a beat
-      if (ch_valid[s] === 1'b1 && ch_ready[s]) beats_on[s]++;
-      if (ch_valid[s] === 1'b1 && ch_ready[s]) begin
+      // take a beat, once the power-up reset has acted
+      if (monitor_on && ch_valid[s] === 1'b1 && ch_ready[s]) beats_on[s]++;
+      if (monitor_on && ch_valid[s] === 1'b1 && ch_ready[s]) begin
         last_activity = $realtime;
         if (ch_tag[s] === 1'b0) begin
           if (have_first[s]) fail($sformatf("channel %0d: first half followed by another first half", s));
