@@ -37,7 +37,7 @@ LAYOUT_CHECK_SDC ?= $(LAYOUT_SDC)
 LAYOUT_CHECK = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/check_place.tcl) \
   CHECK_DB=3_place.odb CHECK_SDC=$(abspath $(LAYOUT_CHECK_SDC)) RUN_LOG_NAME_STEM=3_6_check
 
-.PHONY: flow-floorplan flow-place flow-check flow-picture flow-cts flow-route flow-final flow-clocks
+.PHONY: flow-floorplan flow-place flow-check flow-picture flow-cts flow-route flow-final flow-clocks flow-eco
 
 # A changed netlist starts the layout again. The constraints are sourced from
 # their own folder, so that they find their helpers.
@@ -142,3 +142,28 @@ flow-clocks:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/report_clocks.tcl) \
 	  CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(basename $(CLOCK_DB)).sdc CLOCK_EXTRACT=$(CLOCK_EXTRACT) \
 	  RUN_LOG_NAME_STEM=clocks_$(basename $(CLOCK_DB))
+
+# Electrical ECO on the routed database, written as 7_eco beside 6_final, and
+# its GDS merged with the cell layouts as the flow merges 6_final.gds. The
+# KLayout technology is written afresh, since it finds the via definitions by
+# a path relative to the work area, and a stale one drops every signal via
+# without a warning.
+LAYOUT_OBJECTS := $(abspath $(LAYOUT_WORK))/objects/asap7/pbuf/base
+LAYOUT_VALUE = $(shell $(LAYOUT_MAKE) -s print-$(1) | sed 's/^$(1): //')
+
+flow-eco:
+	@test -f $(LAYOUT_RESULTS)/6_final.odb || { echo "No routed design: run make flow-final first"; exit 1; }
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/7_eco.sdc
+	$(LAYOUT_MAKE) do-klayout_tech do-klayout
+	GDS_ALLOW_EMPTY='$(call LAYOUT_VALUE,GDS_ALLOW_EMPTY)' KLAYOUT_CMD=$(call LAYOUT_VALUE,KLAYOUT_CMD) \
+	  $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=pbuf \
+	  -rd in_def=$(LAYOUT_RESULTS)/7_eco.def \
+	  -rd in_files="$(call LAYOUT_VALUE,GDSOAS_FILES)" \
+	  -rd seal_file="" -rd out_file=$(LAYOUT_RESULTS)/7_eco.gds \
+	  -rd tech_file=$(LAYOUT_OBJECTS)/klayout.lyt \
+	  -rd layer_map="$(call LAYOUT_VALUE,GDS_LAYER_MAP)" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_LOGS)/7_eco_merge.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/7_eco_merge.log; exit 1; }
+	tail -2 $(LAYOUT_LOGS)/7_eco_merge.log
+	ls -l $(LAYOUT_RESULTS)/7_eco.def $(LAYOUT_RESULTS)/7_eco.gds
