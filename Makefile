@@ -72,9 +72,10 @@ early: place
 # whole sign-off
 signoff: place
 	$(MAKE) --no-print-directory flow-final
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory flow-eco
+	$(MAKE) --no-print-directory own-checks CHECKS_DB=$(LAYOUT_RESULTS)/7_eco.odb CHECKS_SPEF=$(LAYOUT_RESULTS)/7_eco.spef
 	$(MAKE) --no-print-directory reset-check
-	$(MAKE) --no-print-directory scan-flush NETLIST=$(LAYOUT_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(LAYOUT_RESULTS)/7_eco.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/pbuf
 
 picture: flow-picture
