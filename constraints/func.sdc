@@ -80,9 +80,10 @@ for {set chain 0} {$chain < 17} {incr chain} {
         set chain_clock core_clk
         set chain_period $core_period
     }
-    set_input_delay -clock $chain_clock [expr {0.2 * $chain_period}] [get_ports "scan_in\[$chain\]"]
-    set_output_delay -clock $chain_clock -max [expr {0.2 * $chain_period}] [get_ports "scan_out\[$chain\]"]
-    set_output_delay -clock $chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
+    set chain_outside [at_mean_arrival $chain_clock]
+    set_input_delay {*}$chain_outside [expr {0.2 * $chain_period}] [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_outside -max [expr {0.2 * $chain_period}] [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # Crossings. Every functional clock is asynchronous to the others. Each

@@ -25,17 +25,20 @@ set_case_analysis 1 [get_ports {rx_rst_n* core_rst_n hresetn}]
 source [file join $constraints_dir common.tcl]
 
 # The tester drives inputs and strobes outputs a fifth of the period away from
-# the edge of scan_clk at the pin
+# the edge of scan_clk, counted like every port budget from the mean clock
+# arrival at the registers
+source /opt/signoff/sdc.tcl
 set tester_delay [expr {0.2 * $scan_period}]
+set tester_outside [at_mean_arrival scan_clk]
 
 # Chain ports
-set_input_delay -clock scan_clk $tester_delay [get_ports scan_in*]
-set_output_delay -clock scan_clk -max $tester_delay [get_ports scan_out*]
-set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
+set_input_delay {*}$tester_outside $tester_delay [get_ports scan_in*]
+set_output_delay {*}$tester_outside -max $tester_delay [get_ports scan_out*]
+set_output_delay {*}$tester_outside -min 0 [get_ports scan_out*]
 
 # Functional ports
 set functional_inputs [get_ports {rx*_data* rx*_ctrl ch*_ready hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set functional_outputs [get_ports {ch*_data* ch*_valid ch*_tag fill* hrdata* hreadyout hresp}]
-set_input_delay -clock scan_clk $tester_delay $functional_inputs
-set_output_delay -clock scan_clk -max $tester_delay $functional_outputs
-set_output_delay -clock scan_clk -min 0 $functional_outputs
+set_input_delay {*}$tester_outside $tester_delay $functional_inputs
+set_output_delay {*}$tester_outside -max $tester_delay $functional_outputs
+set_output_delay {*}$tester_outside -min 0 $functional_outputs

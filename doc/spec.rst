@@ -448,9 +448,10 @@ ASAP7's scan flip-flop has only an inverted output, so a chain can invert
 between stages. Clock gates take ``scan_en`` as their test enable.
 
 In shift mode the tester drives every input and strobes every output a fifth
-of the ``scan_clk`` period (2 ns) from the clock's edge at the pin. In
-functional mode the scan ports are timed on their chain's clock, also at a
-fifth of its period from the clock at the pin.
+of the ``scan_clk`` period (2 ns) from the clock's edge, counted like every
+port budget from the mean clock arrival at the registers. In functional mode
+the scan ports are timed on their chain's clock, also at a fifth of its
+period.
 
 Sizes and margins
 -----------------

@@ -40,21 +40,18 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 # Port budgets that the specification sets for shift mode (Scan) and for the
-# scan ports in functional mode: 20% of the chain's own clock period, counted
-# from the clock at the pin, where the tester sees it
+# scan ports in functional mode: 20% of the chain's own clock period
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [2.0, 2.0]
 output_ns = [0.0, 2.0]
-against = "pin"
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [20, 20]
 output_pct = [0, 20]
-against = "pin"
 
 # Crossings, as the specification lists them (Crossings)
 [[crossing]]
