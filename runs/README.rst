@@ -30,6 +30,12 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
       mode in hold repair
 010   x8 drivers in the        GDS              +18.2     0         +10.3  3 edges  0     48,119       7,830
       scan_mode tree
+011   full pass from RTL at    whole sign-off   +10.5     0         +5.9   3 edges  0     48,930       7,849
+      8367b62 (slice tag
+      reset), sign-off FAIL
+012   electrical ECO on the    whole sign-off   +11.6     0         +2.2   3 edges  0     48,931       7,849
+      routed database,
+      sign-off FAIL
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are
