@@ -28,16 +28,17 @@ list, and lock, electrical, sdc and exceptions failed.
   project's scan-port budgets, and a file that is not locked may not move
   where a locked budget counts from. The budgets now count from the mean
   clock arrival, and the constraints give the scan and shift-mode port delays
-  with ``at_mean_arrival``. A separate run of lock, sdc, constrained and
-  exceptions on the ECO's DEF, started after those edits, had passed lock and
-  had not finished at the time of this record.
+  with ``at_mean_arrival``. On the committed files, the early sign-off of
+  the placed design then passed lock, sdc (32 of 32), constrained and
+  exceptions (29 exceptions, every one matching a path).
 - electrical passed, so its pending row was removed (the run reported the row
   as standing with nothing under it).
 - sdc and exceptions were read while the constraints were being edited
   during the run, so their results in this run mix two versions of the
   files: sdc judged the new shift-mode delays against the pin, as the old
   configuration asked, and exceptions reported 51 exceptions where run 011
-  counted 29. They are to be judged again on the committed files.
+  counted 29. The early run above judged them on the committed files with
+  ideal clocks; the next whole run judges them with the routed clocks.
 - ir and drc are unchanged from run 011: 7.43% and 6.50% of drop at the lane
   register files, and 152 markers on the power grid's via stacks.
 - Placed cells 48,931 and 7,849 um2; power 99.3 mW.
