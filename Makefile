@@ -19,7 +19,7 @@ PYTEST ?= python3 -m pytest
 
 help:
 	@echo "make ci           what CI runs: unit tests, bench and mutants, placement, equivalence, early sign-off"
-	@echo "make function     sign-off of the bench and mutants on the RTL"
+	@echo "make function     sign-off of the bench, coverage and mutants on the RTL"
 	@echo "make place        synthesis and layout through placement, with the placement checks"
 	@echo "make early        early sign-off of the placed design"
 	@echo "make equiv-placed equivalence of the placed, scanned netlist with the RTL"
@@ -37,12 +37,12 @@ CI_STEPS := tools-check unit reset-check function place scan-flush-placed equiv-
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Unit tests of the reference model and of the floorplan check
+# Unit tests of the reference model and of the scan scripts
 unit:
 	@echo "unit: reference model and scan scripts"
 	$(PYTEST) -q tests/test_model.py tests/test_scan_scripts.py
 
-# Bench and mutants on the RTL
+# Bench, coverage and mutants on the RTL
 function:
 	@echo "function: bench, coverage and mutants"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
