@@ -12,6 +12,7 @@ include tests/checks.mk
 include scripts/checks.mk
 include tools/handoff.mk
 include scripts/views.mk
+include scripts/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
