@@ -13,6 +13,7 @@ include scripts/checks.mk
 include tools/handoff.mk
 include scripts/views.mk
 include scripts/eco.mk
+include tools/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
