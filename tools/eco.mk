@@ -6,6 +6,7 @@ ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_LAYOUT := $(abspath $(ECO_DIR)/layout)
 ECO_START := $(LAYOUT_RESULTS)/7_eco.odb
 PBUF_SPARE_PITCH ?= 26
+PBUF_SPARE_REACH ?= 15
 PBUF_ECO_SETUP_MARGIN ?= 40
 
 .PHONY: eco-synth eco-patch eco-layout
@@ -38,7 +39,7 @@ eco-layout: eco-patch
 	@mkdir -p $(ECO_LAYOUT)
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco/irq_eco.tcl) RUN_LOG_NAME_STEM=8_irq_eco \
 	  PBUF_ECO_START=$(ECO_START) PBUF_ECO_PATCH=$(abspath $(ECO_PATCH_DIR)/irq_patch.tcl) \
-	  PBUF_ECO_OUT=$(ECO_LAYOUT) PBUF_SPARE_PITCH=$(PBUF_SPARE_PITCH) PBUF_ECO_SETUP_MARGIN=$(PBUF_ECO_SETUP_MARGIN) \
+	  PBUF_ECO_OUT=$(ECO_LAYOUT) PBUF_SPARE_PITCH=$(PBUF_SPARE_PITCH) PBUF_SPARE_REACH=$(PBUF_SPARE_REACH) PBUF_ECO_SETUP_MARGIN=$(PBUF_ECO_SETUP_MARGIN) \
 	  PBUF_SDC_FILE=$(abspath $(ECO_SRC)/constraints/func.sdc) PBUF_SHIFT_SDC_FILE=$(abspath $(ECO_SRC)/constraints/shift.sdc)
 	GDS_ALLOW_EMPTY='$(call LAYOUT_VALUE,GDS_ALLOW_EMPTY)' KLAYOUT_CMD=$(call LAYOUT_VALUE,KLAYOUT_CMD) \
 	  $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=pbuf \

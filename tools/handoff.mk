@@ -7,6 +7,10 @@ endif
 HANDOFF_DIR ?= build/handoff
 HANDOFF_DB ?= $(LAYOUT_RESULTS)/7_eco.odb
 HANDOFF_MANIFEST ?= views/MANIFEST.sha256
+HANDOFF_VIEWS ?= views
+HANDOFF_SDC_DIR ?= $(abspath constraints)
+HANDOFF_SDC_SOURCE ?= constraints/$$mode.sdc
+HANDOFF_SDC_PATHS ?= constraints
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 HANDOFF_TEXT := func.sdc shift.sdc pbuf.lef pbuf_slow.lib pbuf_fast.lib
@@ -49,7 +53,7 @@ HANDOFF_CONDITION_fast := FF at 0.77 V and 0 C
 HANDOFF_TITLE_lef = "\# Abstract of pbuf, written by flow/handoff_views.tcl"
 HANDOFF_TITLE_lib = "/* Timing model of pbuf in mode func at the $(1) corner ($(HANDOFF_CONDITION_$(1))), written by flow/handoff_model.tcl */"
 HANDOFF_TITLE_sdc = "\# Standalone constraints of pbuf in mode $$mode, written by flow/handoff_sdc.tcl" \
-  "\# Source constraints/$$mode.sdc at commit $$(git log -1 --format=%h -- constraints)$$(git diff --quiet HEAD -- constraints || echo ' with local changes')" \
+  "\# Source $(HANDOFF_SDC_SOURCE) at commit $$(git log -1 --format=%h -- $(HANDOFF_SDC_PATHS))$$(git diff --quiet HEAD -- $(HANDOFF_SDC_PATHS) || echo ' with local changes')" \
   "\# Corners slow and fast, routed database $(notdir $(HANDOFF_DB)) with SHA-256 $$(sha256sum $(HANDOFF_DB) | cut -c1-64)"
 
 .PHONY: handoff handoff-update handoff-check handoff-check-bad
@@ -73,7 +77,7 @@ handoff:
 	done
 
 	@for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_slacks,$(abspath constraints)/$$mode.sdc,$$mode,$(HANDOFF_WORK)/$$mode.sdc); \
+	  $(call handoff_slacks,$(HANDOFF_SDC_DIR)/$$mode.sdc,$$mode,$(HANDOFF_WORK)/$$mode.sdc); \
 	  $(call handoff_slacks,$(HANDOFF_WORK)/$$mode.sdc,$${mode}_written,); \
 	  $(call handoff_same_slacks,$(HANDOFF_WORK)/$$mode.txt,$(HANDOFF_WORK)/$${mode}_written.txt,constraints/$$mode.sdc and the written $$mode.sdc); \
 	  sed "s/^/handoff: $$mode /" $(HANDOFF_WORK)/$$mode.txt; \
@@ -98,7 +102,8 @@ handoff:
 # Copy the text views and the manifest into views/ after a new layout
 handoff-update:
 	@test -f $(HANDOFF_OUT)/MANIFEST.sha256 || { echo "handoff-update: no views in $(HANDOFF_DIR), run make handoff first"; exit 1; }
-	cp $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_TEXT) MANIFEST.sha256) views/
+	mkdir -p $(HANDOFF_VIEWS)
+	cp $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_TEXT) MANIFEST.sha256) $(HANDOFF_VIEWS)/
 
 # Every built file must match the manifest, and none may be listed on one
 # side only
