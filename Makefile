@@ -18,9 +18,10 @@ include tools/eco.mk
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/pbuf.toml
+ECO_CONFIG := signoff/pbuf_eco.toml
 PYTEST ?= python3 -m pytest
 
-.PHONY: help ci unit function place placed-netlist scan-flush-placed early equiv-placed signoff picture bumps model clean
+.PHONY: help ci unit function place placed-netlist scan-flush-placed early equiv-placed needs signoff picture bumps model clean
 
 help:
 	@echo "make ci           what CI runs: unit tests, bench and mutants, placement, equivalence, early sign-off"
@@ -36,13 +37,18 @@ help:
 	@echo "make own-checks   Gray buses, synchronizers, clock insertion and skew, SLVT, utilization"
 	@echo "make views-check  pin orders against the routed DEF (PINS_DEF), the exceptions page against both modes"
 	@echo "make model        protocol models (outside CI)"
-	@echo "make signoff      every stage to GDS, the own checks and the whole sign-off (outside CI);"
-	@echo "                  SIGNOFF_FLAGS=--record renews runs/signoff.csv, --release judges the release bars"
+	@echo "make needs        what make signoff needs, checked first by it"
+	@echo "make signoff      every stage to GDS, the own checks and the whole sign-off of release 1.0,"
+	@echo "                  then the release 1.1 ECO on that layout with its own checks and sign-off"
+	@echo "                  (outside CI); SIGNOFF_FLAGS=--record renews runs/signoff.csv"
+	@echo "make eco-layout   the release 1.1 ECO on the routed 1.0 design (build/eco/layout)"
+	@echo "make eco-checks   the own checks of the ECO, run in the patched copy of the sources"
 	@echo "make handoff      hand-off views of the routed design in build/handoff, handoff-check against views/"
 
 # What CI runs: the bench and mutants beside the layout, then the checks of
 # the placed design
-CI_STEPS := tools-check unit reset-check sequence-wrap exceptions-check function place scan-flush-placed equiv-placed early
+CI_STEPS := tools-check unit reset-check sequence-wrap exceptions-check function place scan-flush-placed equiv-placed early \
+  eco-unit eco-function eco-early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -77,9 +83,28 @@ equiv-placed: placed-netlist
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_WORK)/pbuf_placed.def -j 4 --out build/ci/early
 
+# What make signoff needs beyond CI's tools: Python packages, the kit and
+# the commands of the views, pictures and patches. It stops at the first
+# missing one.
+NEEDS_COMMANDS := klayout convert patch sha256sum tar git
+NEEDS_PYTHON := pytest docutils
+needs: tools-check
+	@for command in $(NEEDS_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "needs: the command $$command is missing"; exit 1; }; \
+	done
+	@for module in $(NEEDS_PYTHON); do \
+	  python3 -c "import $$module" 2> /dev/null || { echo "needs: the Python package $$module is missing (python3 -m pip install $$module)"; exit 1; }; \
+	done
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "needs: FLOW_HOME must name OpenROAD-flow-scripts' flow folder, with the asap7 platform"; exit 1; }
+	@test -d "$(PDK_ROOT)" || { echo "needs: PDK_ROOT must name the folder of the process kits"; exit 1; }
+	@echo "needs: $(NEEDS_COMMANDS), Python $(NEEDS_PYTHON), FLOW_HOME and PDK_ROOT present"
+
 # Every stage from the RTL to GDS, then the project's own checks and the
-# whole sign-off
-signoff: place
+# whole sign-off, for release 1.0 and then for the release 1.1 ECO on its
+# layout
+signoff:
+	$(MAKE) --no-print-directory needs
+	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory flow-final
 	$(MAKE) --no-print-directory flow-eco
 	$(MAKE) --no-print-directory own-checks CHECKS_DB=$(LAYOUT_RESULTS)/7_eco.odb CHECKS_SPEF=$(LAYOUT_RESULTS)/7_eco.spef
@@ -90,6 +115,10 @@ signoff: place
 	$(MAKE) --no-print-directory views-check PINS_DEF=$(LAYOUT_RESULTS)/7_eco.def
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/pbuf
+	$(MAKE) --no-print-directory eco-layout
+	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory eco-handoff
+	$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/pbuf_eco
 
 picture: flow-picture
 

@@ -165,8 +165,9 @@ foreach name $patch_inputs {
   }
 }
 
-# Create the patch's cells with the registers' names of the 1.1 netlist, and
-# scan flops in place of plain ones
+# Create the patch's cells with the registers' names of the 1.1 netlist,
+# brackets escaped as in the 1.0 database, and scan flops in place of plain
+# ones
 set added {}
 set new_flops {}
 set patch_nets [dict create]
@@ -182,7 +183,7 @@ foreach cell $patch_cells {
   if { [dict exists $patch_register_names $name] } {
     regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} $master -> drive vt
     set master SDFH${drive}_ASAP7_75t_$vt
-    set inst_name [dict get $patch_register_names $name]
+    set inst_name [string map {[ \\[ ] \\]} [dict get $patch_register_names $name]]
   } else {
     set inst_name "eco_irq[regsub -all {\W} $name _]"
   }
@@ -431,9 +432,12 @@ set spare_kinds [list inv0 [most_used INV] inv1 [most_used INV] nand2 [most_used
 set tie_master TIELOx1_ASAP7_75t_R
 puts "ECO: spare group $spare_kinds, inputs on $tie_master"
 
-# One group at each point of a grid over the rows, none where a macro or its
-# halo stands
+# One group at each point of a staggered grid over the rows, none where a
+# macro or its halo stands. Rows of points lie 0.87 pitches apart and every
+# other row is shifted by half a pitch, so that no place is more than 0.58
+# pitches from a point.
 set pitch [ord::microns_to_dbu $::env(PBUF_SPARE_PITCH)]
+set row_pitch [expr { round($pitch * sqrt(3.0) / 2) }]
 set core [$::block getCoreArea]
 set halo [ord::microns_to_dbu 3.0]
 set macros {}
@@ -443,39 +447,96 @@ foreach inst [$::block getInsts] {
   }
 }
 set spares {}
-set groups 0
-for { set y [expr { [$core yMin] + $pitch / 2 }] } { $y < [$core yMax] } { incr y $pitch } {
-  for { set x [expr { [$core xMin] + $pitch / 2 }] } { $x < [$core xMax] } { incr x $pitch } {
+set ::groups 0
+proc add_spare_group { x y } {
+  upvar spares spares spare_kinds spare_kinds tie_master tie_master
+  set group [format "spare_g%02d" $::groups]
+  incr ::groups
+  set tie [odb::dbInst_create $::block [$::db findMaster $tie_master] ${group}_tie]
+  set tie_net [odb::dbNet_create $::block ${group}_tie_lo]
+  [$tie findITerm L] connect $tie_net
+  set members [list $tie]
+  foreach { kind master } $spare_kinds {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] ${group}_$kind]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect $tie_net
+      }
+    }
+    lappend members $inst
+  }
+  foreach inst $members {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend spares $inst
+  }
+}
+
+set grid_row 0
+for { set y [expr { [$core yMin] + $row_pitch / 2 }] } { $y < [$core yMax] } { incr y $row_pitch } {
+  set shift [expr { $grid_row % 2 == 0 ? $pitch / 4 : 3 * $pitch / 4 }]
+  incr grid_row
+  for { set x [expr { [$core xMin] + $shift }] } { $x < [$core xMax] } { incr x $pitch } {
     set blocked 0
     foreach box $macros {
       if { $x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo } {
         set blocked 1
       }
     }
-    if { $blocked } {
-      continue
-    }
-    set group [format "spare_g%02d" $groups]
-    incr groups
-    set tie [odb::dbInst_create $::block [$::db findMaster $tie_master] ${group}_tie]
-    set tie_net [odb::dbNet_create $::block ${group}_tie_lo]
-    [$tie findITerm L] connect $tie_net
-    lappend spares $tie
-    foreach { kind master } $spare_kinds {
-      set inst [odb::dbInst_create $::block [$::db findMaster $master] ${group}_$kind]
-      foreach iterm [$inst getITerms] {
-        if { [$iterm isInputSignal] } {
-          $iterm connect $tie_net
-        }
-      }
-      lappend spares $inst
-    }
-    foreach inst [lrange $spares end-[expr { [llength $spare_kinds] / 2 }] end] {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+    if { !$blocked } {
+      add_spare_group $x $y
     }
   }
 }
+set grid_groups $::groups
+
+# Add a group at the logic cell farthest from every group, until each is
+# within reach, as the grid leaves the edges of the macros and the pin
+# strips uncovered
+set reach [ord::microns_to_dbu $::env(PBUF_SPARE_REACH)]
+set logic {}
+foreach inst [$::block getInsts] {
+  if { [dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] == "CORE" } {
+    lappend logic [centre [$inst getBBox]]
+  }
+}
+set nearest [lrepeat [llength $logic] 1e18]
+proc cover { x y } {
+  upvar logic logic nearest nearest
+  set index 0
+  foreach point $logic {
+    set distance [expr { hypot([lindex $point 0] - $x, [lindex $point 1] - $y) }]
+    if { $distance < [lindex $nearest $index] } {
+      lset nearest $index $distance
+    }
+    incr index
+  }
+}
+foreach inst $spares {
+  if { [string match *_nand2 [$inst getName]] } {
+    cover {*}[centre [$inst getBBox]]
+  }
+}
+for { set added_groups 0 } { $added_groups < 60 } { incr added_groups } {
+  set farthest 0
+  set index 0
+  set at 0
+  foreach distance $nearest {
+    if { $distance > $farthest } {
+      set farthest $distance
+      set at $index
+    }
+    incr index
+  }
+  if { $farthest <= $reach } {
+    break
+  }
+  lassign [lindex $logic $at] x y
+  add_spare_group $x $y
+  cover $x $y
+}
+puts "ECO: [expr { $::groups - $grid_groups }] spare groups added where the grid left cells beyond reach"
+
 detailed_placement
 check_placement -verbose
 set spare_area 0
@@ -484,8 +545,18 @@ foreach inst $spares {
   set box [$inst getBBox]
   set spare_area [expr { $spare_area + [$box dx] * [$box dy] }]
 }
-puts [format "ECO: %d spare groups, %d cells, %.1f um2" $groups [llength $spares] \
+puts [format "ECO: %d spare groups, %d cells, %.1f um2" $::groups [llength $spares] \
   [expr { $spare_area / double([$::block getDbUnitsPerMicron]) ** 2 }]]
+
+# Measure again from the legalized groups
+set nearest [lrepeat [llength $logic] 1e18]
+foreach inst $spares {
+  if { [string match *_nand2 [$inst getName]] } {
+    cover {*}[centre [$inst getBBox]]
+  }
+}
+set farthest [tcl::mathfunc::max {*}$nearest]
+puts [format "ECO: every logic cell within %.1f um of a spare group" [ord::dbu_to_microns [expr { round($farthest) }]]]
 
 # Route the new and changed nets
 proc signal_nets_of { insts } {
@@ -731,8 +802,21 @@ dict for { name flag } $start_cells {
 foreach name $fill_removed {
   puts $changes "fill_removed $name"
 }
+puts $changes "port irq"
+set north {}
+foreach bterm [$::block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if { [$box yMax] == [[$::block getDieArea] yMax] } {
+    lappend north [list [$box xMin] [$bterm getName]]
+  }
+}
+set north [lsort -integer -index 0 $north]
+set after [lsearch -index 1 $north irq]
+if { $after + 1 < [llength $north] } {
+  puts $changes "pin_order [lindex $north [expr { $after + 1 }] 1]"
+}
 dict for { name count } $loaded_leaves {
-  puts $changes "leaf $name [[[$::block findNet $name] getFirstOutput] getInst] getName] $count"
+  puts $changes "leaf $name [[[[$::block findNet $name] getFirstOutput] getInst] getName] $count"
 }
 close $changes
 puts "ECO: $counts, [dict size $loaded_leaves] clock leaves loaded, list in $out_dir/changes.txt"

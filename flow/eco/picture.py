@@ -1,0 +1,58 @@
+# Layout picture of the ECO, with its cells and the spares highlighted
+
+import os
+import sys
+
+from openroad import Design, Tech
+
+layout, changes, picture = sys.argv[1], sys.argv[2], sys.argv[3]
+lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+
+# Read the kit and the layout
+tech = Tech()
+tech.readLef(os.path.join(lef_dir, "asap7_tech_1x_201209.lef"))
+for vt in ("R", "L", "SL"):
+    tech.readLef(os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef"))
+for macro in ("fakeregfile_64x64", "fakeram7_256x256", "fakeram7_256x32"):
+    tech.readLef(os.path.join(lef_dir, f"{macro}.lef"))
+design = Design(tech)
+design.readDef(layout)
+block = design.getBlock()
+
+# Draw the die at about 1200 pixels along its long edge
+die = block.getDieArea()
+width = block.dbuToMicrons(max(die.dx(), die.dy()))
+resolution = width / 1200.0
+area = " ".join(str(block.dbuToMicrons(value)) for value in (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
+hidden = " ".join(f"-display_option {{{{Nets/{kind}}} false}}" for kind in ("Power", "Ground", "Signal", "Clock"))
+plain = picture + ".plain.png"
+design.evalTclString(f"save_image -resolution {resolution} -area {{{area}}} {hidden} {{{plain}}}")
+
+# Mark the added cells over the placed cells, without wires, the spares in
+# yellow and the rest of the ECO in magenta, each at least 7 pixels wide so
+# that it shows
+added = [line.split()[1] for line in open(changes) if line.startswith("added ")]
+height = block.dbuToMicrons(die.dy()) / resolution
+commands = []
+counts = {"spare": 0, "eco": 0}
+for name in added:
+    inst = block.findInst(name)
+    if inst is None:
+        sys.exit(f"picture: {name} is not in {layout}")
+    box = inst.getBBox()
+    kind = "spare" if name.startswith("spare_") else "eco"
+    counts[kind] += 1
+    x0 = block.dbuToMicrons(box.xMin() - die.xMin()) / resolution
+    x1 = block.dbuToMicrons(box.xMax() - die.xMin()) / resolution
+    y0 = height - block.dbuToMicrons(box.yMax() - die.yMin()) / resolution
+    y1 = height - block.dbuToMicrons(box.yMin() - die.yMin()) / resolution
+    centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+    half_x, half_y = max(3.5, (x1 - x0) / 2), max(3.5, (y1 - y0) / 2)
+    colour = "yellow" if kind == "spare" else "magenta"
+    commands.append(f"-fill {colour} -stroke black -strokewidth 1 -draw \"rectangle {centre_x - half_x:.1f},{centre_y - half_y:.1f} {centre_x + half_x:.1f},{centre_y + half_y:.1f}\"")
+script = picture + ".draw.sh"
+with open(script, "w") as handle:
+    handle.write(f"convert {plain} " + " ".join(commands) + f" {picture}\n")
+if os.system(f"sh {script}") != 0:
+    sys.exit("picture: convert failed")
+print(f"Wrote {picture} at {resolution:.3f} um a pixel, {counts['eco']} ECO cells and {counts['spare']} spare cells marked")
