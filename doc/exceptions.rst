@@ -17,6 +17,11 @@ differ by a single command, so when you add, change or remove an exception,
 change its row here in the same commit. Bench runs are named by their
 plusargs, and the own checks are those of ``make own-checks``.
 
+The page covers releases 1.0 and 1.1. Release 1.1 adds two crossings, the
+interrupt (X12) and the register page bit of the held request (X13), and no
+other exception. Their commands stand in a literal block after the words
+"From release 1.1", because the release 1.0 constraints do not issue them.
+
 How the crossings are constrained
 ---------------------------------
 
@@ -266,6 +271,45 @@ is 700 ps, and no crossing has a hold check.
        replaces the recovery check, and no removal check applies.
      - ``test=lane_reset``, ``test=core_reset`` (design review S4),
        ``test=ahb_reset``, ``make reset-check``
+   * - X12
+     - Interrupt (from release 1.1), ``u_regs.irq_pending`` to
+       ``u_regs.u_irq_sync``, ``core_clk`` to ``hclk``
+     - synchronizer
+     - From release 1.1::
+
+         set_max_delay 700 -ignore_clock_latency \
+             -from [get_clocks core_clk] \
+             -to [get_cells *u_regs.u_irq_sync.sync_stage1*]
+
+         set_false_path -hold \
+             -from [get_clocks core_clk] \
+             -to [get_cells *u_regs.u_irq_sync.sync_stage1*]
+     - One core flip-flop that holds the OR of the enabled status bits.
+       ``irq`` is a level, so a change that the first stage takes one
+       ``hclk`` cycle late only delays ``irq`` by that cycle, which the
+       interrupt bounds of the specification allow for.
+     - ``test=registers``, ``test=core_reset``, ``test=ahb_reset``,
+       ``test=marker_loss``, and the own checks of the synchronizers
+   * - X13
+     - Register page bit of the held request (from release 1.1),
+       ``u_regs.request_page`` to ``u_regs.core_page``, ``hclk`` to
+       ``core_clk``
+     - qualified by the request toggle
+     - From release 1.1::
+
+         set_max_delay 700 -ignore_clock_latency \
+             -from [get_cells *u_regs.request_page*] \
+             -to [get_clocks core_clk]
+
+         set_false_path -hold \
+             -from [get_cells *u_regs.request_page*] \
+             -to [get_clocks core_clk]
+     - Address bit 6 travels with the register index. The page bit loads on
+       the edge that flips the request toggle, holds until the acknowledge
+       returns, and is copied by the core together with ``core_index``, as
+       in X9.
+     - ``test=registers`` (the interrupt registers written and read back),
+       ``test=ahb_reset``
 
 Shift mode (``shift``)
 ----------------------
@@ -321,3 +365,16 @@ command. A command named alone, such as ``set_clock_groups``, is only a
 mention. Files that the constraints source from outside the repository are
 skipped and named in the output. Both constraint files source the sign-off's
 port-budget helpers, which hold no exception.
+
+The release 1.0 check reads inline literals only, so it passes over the
+blocks marked "From release 1.1". The release 1.1 constraints and their check
+exist only in the patched copy that ``make eco-source`` writes to
+``build/eco/src``, and that copy holds no ``doc/``. Check them against this
+page from the top of the repository with::
+
+    make eco-source
+    make -C build/eco/src exceptions-check EXCEPTIONS_DOC=$PWD/doc/exceptions.rst
+
+The release 1.1 check also takes every command in a block marked with its own
+release or an earlier one. A block holds one command a line, continued with a
+backslash, and a line that is no exception command fails the check.

@@ -199,22 +199,19 @@ plus the specification's assumed 5, 1.5 and 1 mW per memory at full rate,
 which the sign-off adds. By unit, with each memory's own Liberty power in its
 unit and the assumed 33 mW on top, the block draws:
 
-=================================== ==========
-Unit                                mW
-=================================== ==========
-Lane register files
-(``u_lane[l].u_eb``)                32.5
-Slices, with their memories
-(``u_slice[s].u_unit``)             15.5
-Dispatcher and queue table
-(``u_dispatch``)                    4.6
-Lane cores (``u_lane[l].u_core``)   3.1
-Lane receivers (``u_lane[l].u_rx``) 0.8
-AHB registers (``u_regs``)          0.7
-Clock trees                         3.7
-Other buffers and repair            5.6
-Assumed memory power                33.0
-=================================== ==========
+=================================================== ==========
+Unit                                                mW
+=================================================== ==========
+Lane register files (``u_lane[l].u_eb``)            32.5
+Slices, with their memories (``u_slice[s].u_unit``) 15.5
+Dispatcher and queue table (``u_dispatch``)         4.6
+Lane cores (``u_lane[l].u_core``)                   3.1
+Lane receivers (``u_lane[l].u_rx``)                 0.8
+AHB registers (``u_regs``)                          0.7
+Clock trees                                         3.7
+Other buffers and repair                            5.6
+Assumed memory power                                33.0
+=================================================== ==========
 
 The static IR drop is 1.47% on VDD and 1.63% on VSS (10.3 and 11.4 mV), both
 at the lane register files, with one source point on each M9 strap under each

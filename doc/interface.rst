@@ -3,7 +3,9 @@ Interface
 
 This page gives what you see at the ports and registers of ``pbuf``. Cycle
 numbers count edges of the port's own clock. The behaviour inside is in
-the specification.
+the specification. The page covers releases 1.0 and 1.1. Release 1.1 adds the
+interrupt output ``irq`` and two registers, and each addition is marked where
+it first appears.
 
 Ports
 -----
@@ -141,6 +143,11 @@ Ports
      - 1
      - hclk
      - 0 OKAY, 1 ERROR
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - interrupt, active high (from release 1.1)
    * - ``scan_clk``
      - in
      - 1
@@ -203,10 +210,13 @@ Control port
 
 The control port is an AHB-Lite slave. A transfer starts in a cycle with
 ``hsel``, ``hready`` and ``htrans[1]`` high. Only 32-bit transfers
-(``hsize`` = 2) at word-aligned addresses are supported; any other size or
+(``hsize`` = 2) at word-aligned addresses are supported. Any other size or
 alignment, and any unmapped address, gets an ERROR response with no effect.
-``hburst`` and ``hprot`` are ignored, and bursts are taken beat by beat. An
-IDLE or BUSY transfer gets a zero-wait OKAY response.
+Offsets 0x00 to 0x3C are mapped, and from release 1.1 so are 0x40 and 0x44.
+Every other offset up to 0xFC is unmapped. Address bits 31:8 are ignored
+(0xFFFF_FF40 is ``IRQ_STATUS``, for example). ``hburst`` and ``hprot`` are
+ignored, and bursts are taken beat by beat. An IDLE or BUSY transfer gets a
+zero-wait OKAY response.
 
 ``hrdata`` changes only in the last cycle of a transfer that completes OKAY, and
 ``hresetn`` clears it to 0.
@@ -214,10 +224,16 @@ IDLE or BUSY transfer gets a zero-wait OKAY response.
 Every register lives in the core domain, so a transfer takes several
 ``hclk`` cycles, with ``hreadyout`` low until its response. An ERROR response
 takes the usual two cycles, the first with ``hreadyout`` low. A transfer that
-starts while the core is in reset gets one wait cycle and then ERROR. A
-transfer that is open when the core enters reset gets ERROR, unless the core
-had already performed it, in which case it completes normally. Address bits
-31:8 are ignored.
+starts while the core is in reset gets one wait cycle and then ERROR.
+
+A transfer that is open when the core enters reset ends in one of two ways.
+If the core had not yet performed it, the transfer gets ERROR and is never
+performed, neither before nor after the reset. This is always the case when
+``core_rst_n`` falls before the first rising edge of ``hclk`` in the
+transfer's data phase. If the core had already performed it, the transfer
+completes OKAY. A read then returns the value from before the reset, and the
+reset clears what a write set. If ``core_rst_n`` falls later than that edge,
+either outcome can occur, and the response tells you which one did.
 
 Registers
 ~~~~~~~~~
@@ -275,9 +291,78 @@ Registers
      - RW
      - 0
      - bits 15:0 markers read by lane *l*; bits 31:16 overflow toggles seen from lane *l*
+   * - 0x40
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0x0000_0004
+     - bit 0 ``CELL_DROPPED``; bit 1 ``LOCK_LOST``; bit 2 ``CORE_RESET``; bits 15:8 ``LANE_OVERFLOW``, one bit per lane; other bits read 0 (from release 1.1)
+   * - 0x44
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0000_0004
+     - one enable for each status bit, in the same positions; other bits read 0 and ignore writes (from release 1.1)
 
 Writes to RO registers are ignored and answered OKAY. The counters are reset by
 the core reset, count up and wrap.
+
+Interrupt
+~~~~~~~~~
+
+From release 1.1, ``irq`` is high while any bit of ``IRQ_STATUS`` is set
+together with its bit in ``IRQ_ENABLE``. It is a level, and it stays high
+until you clear or mask the last enabled bit that is set.
+
+A status bit is set by the same core event that its counter counts, in the
+core cycle in which the counter counts it:
+
+- ``CELL_DROPPED`` by a cell counted in ``CELLS_DROPPED``,
+- ``LOCK_LOST`` by a loss of lock counted in ``LOCK_LOSSES``, which includes
+  clearing ``CONTROL.RX_ENABLE`` while the block is locked,
+- ``LANE_OVERFLOW`` bit 8 + *l* by an overflow toggle of lane *l*, counted in
+  bits 31:16 of ``LANE_l``.
+
+The bit is set whether or not its enable is set. Writing 1 to a status bit
+clears it, and writing 0 leaves it as it is. A write to a counter does not
+clear a status bit, and a write to ``IRQ_ENABLE`` does not change
+``IRQ_STATUS``.
+
+The core reset, power-up included, sets ``CORE_RESET`` and its enable and
+clears every other status and enable bit. ``irq`` therefore rises after every
+core reset and stays high until you clear ``CORE_RESET`` or its enable, which
+you should do when you bring the block up. ``hresetn`` alone holds ``irq`` low
+while it lasts but leaves ``IRQ_STATUS`` and ``IRQ_ENABLE`` as they are, and
+``irq`` follows them again after ``hresetn`` is released.
+
+Each bound below allows one cycle for a synchronizer that resolves late, so
+simulation shows smaller figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - Until
+     - Bound
+   * - The rising edge of ``core_clk`` at which a status bit is set while its
+       enable is set, or at which the enable of a set bit is set
+     - ``irq`` is high
+     - 1 core cycle + 3 ``hclk`` cycles
+   * - The rising edge of ``hclk`` at which a write that sets the enable of a
+       set bit completes (``hreadyout`` high, OKAY)
+     - ``irq`` is high
+     - 1 ``hclk`` cycle
+   * - The rising edge of ``hclk`` at which the write that clears or masks the
+       last enabled set bit completes (``hreadyout`` high, OKAY)
+     - ``irq`` is low
+     - 1 ``hclk`` cycle
+   * - ``core_rst_n`` falls, with ``hclk`` running and ``hresetn`` high
+     - ``irq`` is high
+     - 4 core cycles + 3 ``hclk`` cycles
+   * - ``hresetn`` falls
+     - ``irq`` is low
+     - 3 ``hclk`` cycles
+   * - ``hresetn`` rises
+     - ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` again
+     - 6 ``hclk`` cycles
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -287,33 +372,47 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - AHB write and a counter event in the same
-     - The write wins: the counter takes the written value and that
-   * - core cycle on one counter
-     - cycle's event is not counted. Events in later cycles count from the written value.
+   * - AHB write and a counter event in the same core cycle on one counter
+     - The write wins. The counter takes the written value and that cycle's
+       event is not counted. Events in later cycles count from the written
+       value.
    * - Several channels finish a cell in one cycle
      - ``CELLS_OUT`` rises by the number of cells, up to four.
-   * - Drain read and staging write on one slice
-     - The write goes first; the read waits for a cycle with no
-   * - memory in one cycle
-     - write.
+   * - Drain read and staging write on one slice memory in one cycle
+     - The write goes first, and the read waits for a cycle with no write.
    * - Two cells of one queue back to back
      - Numbered *n* and then the next number; the second cell's table read always sees the first cell's write.
-   * - A cell arrives while the dispatcher holds
-     - The new cell is dropped and counted; the held cell keeps
-   * - an unplaced cell
-     - its number; the dropped cell uses no number.
+   * - A cell arrives while the dispatcher holds an unplaced cell
+     - The new cell is dropped and counted. The held cell keeps its number,
+       and the dropped cell uses no number.
    * - A cell arrives during the clearing pass
      - Dropped and counted in ``CELLS_DROPPED``; it uses no number.
    * - Slices with equal occupancy
      - The lowest eligible slice number is chosen.
-   * - AHB access while an earlier access is still
-     - The new access waits, with ``hreadyout`` low, until the
-   * - open in the core (after ``hresetn``)
-     - core acknowledges the earlier one.
+   * - AHB access while an earlier access is still open in the core (after
+       ``hresetn``)
+     - The new access waits, with ``hreadyout`` low, until the core
+       acknowledges the earlier one.
    * - AHB access while the core is in reset
      - ERROR response.
    * - Core reset while an AHB access is open
-     - ERROR response; the access is not performed after the reset.
+     - ERROR if the core had not yet performed the access, which is then never
+       performed. OKAY if it had, as described under Control port.
    * - ``hresetn`` while an access is open
-     - The core performs the open access once; its response is lost.
+     - The core performs the open access once, and its response is lost.
+   * - Clearing write to ``IRQ_STATUS`` and a new event on the same bit in one
+       core cycle (from release 1.1)
+     - The bit stays set.
+   * - AHB write to a counter and that counter's event in one core cycle, as
+       seen in ``IRQ_STATUS`` (from release 1.1)
+     - The status bit is set, although the counter takes the written value.
+   * - ``CONTROL.RX_ENABLE`` cleared while the block is locked
+     - ``LOCK_LOSSES`` counts one, and from release 1.1 ``LOCK_LOST`` is set.
+   * - Core reset alone, with ``hresetn`` high and ``hclk`` running (from
+       release 1.1)
+     - ``CORE_RESET`` and its enable are set, every other status and enable
+       bit reads 0, and ``irq`` rises.
+   * - ``hresetn`` alone (from release 1.1)
+     - The ``hclk`` side clears, so ``irq`` is low and ``hrdata`` is 0.
+       ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values, and ``irq``
+       follows them again after the reset.

@@ -356,8 +356,35 @@ response. Each toggle crosses through a two-flop synchronizer.
   synchronized request toggle every cycle, so no open access is performed
   after the core reset, and none is repeated.
 - The ``hclk`` side sees the core's reset status through a synchronizer. An
-  access that is open when the core enters reset, or that starts while the
-  core is in reset, completes with an ERROR response.
+  access that starts while the core is in reset completes with an ERROR
+  response. So does an access that is open when the core enters reset, if the
+  core has not yet performed it, because the acknowledge that the reset loads
+  also sets the held response to ERROR. An access that the core performed
+  before its reset keeps its OKAY response and read data.
+
+From release 1.1, the control port also holds the interrupt registers
+``IRQ_STATUS`` and ``IRQ_ENABLE``, whose fields are given in the Interface
+page. Address bit 6 selects them. It is carried with the register index
+through the request crossing (``access_page``, ``request_page`` and
+``core_page``), so the crossing keeps its scheme.
+
+Both registers live in the core domain (``irq_status[10:0]`` and
+``irq_enable[10:0]``, from bit 10 down ``LANE_OVERFLOW[7:0]``, ``CORE_RESET``,
+``LOCK_LOST`` and ``CELL_DROPPED``). The status bits take the registered event
+pulses that drive ``CELLS_DROPPED``, ``LOCK_LOSSES`` and the overflow halves
+of ``LANE_l``. A cleared ``RX_ENABLE`` in lock is a loss of lock like any
+other and sets ``LOCK_LOST``. A bit is set in the cycle in which its counter
+counts, even when a write to the counter wins over the count. In every core
+cycle a status bit is cleared if the performed write carries a 1 for it, and
+then set if its event is present, so an event in the cycle of a clearing write
+keeps the bit set. A write to ``IRQ_ENABLE`` loads the enables and leaves the
+status alone.
+
+One core flip-flop (``irq_pending``) registers the OR of the enabled status
+bits. It crosses into ``hclk`` through the two-flop synchronizer
+``u_regs.u_irq_sync``, whose second stage drives ``irq``. The ``hclk`` side's
+synchronous reset clears only that second stage, so the first stage samples
+nothing but the core flip-flop.
 
 Resets
 ------
@@ -382,8 +409,13 @@ Reset            What it clears alone
 ``core_rst_n``   all core logic, the slices' contents, the aligner's lock and
                  the queue table (by the clearing pass); the epoch advances;
                  each write side stops writing while it sees the status;
-                 ``chS_valid`` is low throughout
-``hresetn``      the AHB interface only; registers and traffic carry on
+                 ``chS_valid`` is low throughout; from release 1.1 it sets
+                 ``CORE_RESET`` and its enable and clears the other status
+                 and enable bits, and ``irq_pending`` is set
+``hresetn``      the AHB interface only; registers and traffic carry on;
+                 from release 1.1 also the second stage of the interrupt
+                 synchronizer, so ``irq`` is low while ``IRQ_STATUS`` and
+                 ``IRQ_ENABLE`` keep their values
 ================ ============================================================
 
 Power-up requires every reset pin low together, with every clock running, for
@@ -400,28 +432,60 @@ takes no access.
 Crossings
 ---------
 
-=============================================== ====== ================= =========
-Crossing                                        Count  Scheme            Bound
-=============================================== ====== ================= =========
-Gray write pointer, ``rx_clk_l`` to core        8 x 7  synchronizer      700 ps
-Gray commit pointer, core to ``rx_clk_l``       8 x 7  synchronizer      700 ps
-Overflow toggle, ``rx_clk_l`` to core           8      synchronizer      700 ps
-Flag array read, ``rx_clk_l`` flops to core     8 x 64 qualified by the  700 ps
-                                                       write pointer
-Elastic buffer data, inside the macro           8      qualified         macro
-Lane reset status to core, core status to       17     synchronizer      700 ps
-lanes and to ``hclk``
-AHB request and acknowledge toggles             2      synchronizer      700 ps
-AHB register index, direction, write data;      70     qualified by the  700 ps
-read data and response                                 toggles
-Reset pins                                      10     reset             700 ps
-=============================================== ====== ================= =========
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Count
+     - Scheme
+     - Bound
+   * - Gray write pointer, ``rx_clk_l`` to core
+     - 8 x 7
+     - synchronizer
+     - 700 ps
+   * - Gray commit pointer, core to ``rx_clk_l``
+     - 8 x 7
+     - synchronizer
+     - 700 ps
+   * - Overflow toggle, ``rx_clk_l`` to core
+     - 8
+     - synchronizer
+     - 700 ps
+   * - Flag array read, ``rx_clk_l`` flops to core
+     - 8 x 64
+     - qualified by the write pointer
+     - 700 ps
+   * - Elastic buffer data, inside the macro
+     - 8
+     - qualified
+     - macro
+   * - Lane reset status to core, core status to lanes and to ``hclk``
+     - 17
+     - synchronizer
+     - 700 ps
+   * - AHB request and acknowledge toggles
+     - 2
+     - synchronizer
+     - 700 ps
+   * - AHB register index, direction, write data, read data and response
+     - 70, and 71 from release 1.1 with the register page bit
+     - qualified by the toggles
+     - 700 ps
+   * - Interrupt, ``irq_pending`` to ``hclk`` (from release 1.1)
+     - 1
+     - synchronizer
+     - 700 ps
+   * - Reset pins
+     - 10
+     - reset
+     - 700 ps
 
 On each Gray bus and each flag array's read path the bit-to-bit arrival spread
 must be 250 ps or less, and the delay from the launching flip-flop to the first
 synchronizer flip-flop 700 ps or less. Each synchronizer's first stage must
 keep at least half a core period (470 ps) of slack, so the two stages are
-placed together.
+placed together. This holds for the interrupt synchronizer as well, although
+its stages run on ``hclk``.
 
 A Gray pointer never jumps while the other side tracks it. The commit pointer
 moves by one word at a time. It is reloaded in one step only while the
@@ -446,6 +510,10 @@ Chain     Domain            Ports
 
 ASAP7's scan flip-flop has only an inverted output, so a chain can invert
 between stages. Clock gates take ``scan_en`` as their test enable.
+
+From release 1.1, the ECO stitches each flip-flop that it adds into the
+nearest chain of its own clock, so chains still never cross a domain. The
+spare cells that the ECO places are on no chain.
 
 In shift mode the tester drives every input and strobes every output a fifth
 of the ``scan_clk`` period (2 ns) from the clock's edge, counted like every
