@@ -108,3 +108,21 @@ reason = "AHB response held stable in core registers from the acknowledge toggle
 what = "unread_input"
 names = ["haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]", "htrans[0]"]
 reason = "the control port decodes address bits 7:0 only, ignores hburst and hprot, and treats IDLE and BUSY alike"
+
+# Hand-off views of release 1.1 that make eco-handoff writes, against the
+# ones committed in their own folder
+[[rebuilt]]
+committed = "views_1_1/*.sdc"
+built = "build/handoff_1_1/*.sdc"
+
+[[rebuilt]]
+committed = "views_1_1/pbuf.lef"
+built = "build/handoff_1_1/pbuf.lef"
+
+[[rebuilt]]
+committed = "views_1_1/pbuf_*.lib"
+built = "build/handoff_1_1/pbuf_*.lib"
+
+[[rebuilt]]
+committed = "views_1_1/MANIFEST.sha256"
+built = "build/handoff_1_1/MANIFEST.sha256"
