@@ -122,6 +122,63 @@ The review also found the elastic-buffer depth, the dispatcher rate, the queue
 table's read after write, the 10-cycle limit, the data widths, the macro pin
 access and the 470 ps synchronizer slack sound.
 
+Review of the release 1.1 plan
+------------------------------
+
+The plan's release 1.1 section (interrupt and spare cells) was reviewed in the
+same way before its work started. Each finding names the test or run that
+covers it. Run 016 is the ``make signoff`` that built both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``[frozen]`` fails on every ECO run: the new decode replaces gates of the control port, the new flip-flops load existing clock leaves, and a kept clock tree includes its sinks.
+     - serious
+     - The ECO stage writes its changes, and the configuration's ``[frozen]`` table is written from them: it keeps placement, pins, pin order, outline and the clock tree, and lists under ``except`` the new flip-flops on the loaded leaves, the new port and its neighbour. The patch keeps the 1.0 logic in front of the changed registers, so it removes no cell.
+     - The ECO configuration's whole run in run 016, ``frozen`` passing, with cells added, removed, resized and moved and nets rerouted in its record; ``make eco-frozen-check``
+   * - E2
+     - ``irq`` is unconstrained in both modes, since both modes' constraints list the AHB and functional outputs by name.
+     - serious
+     - The constraint patch adds ``irq`` to both output lists and gives the interrupt crossing and the page bit their exceptions, each with a reason.
+     - ``make eco-early`` in CI (``constrained``, ``sdc``); the ECO's whole run in both modes
+   * - E3
+     - The spare flip-flops fail the scan flush and the floorplan check, which allow only the reset synchronizers off the chains.
+     - serious
+     - Both exempt ``spare_*`` by name, each with its reason, and both fail on a spare whose output drives a net. Sign-off's structure check passed the spares with no entry, so its allow list has none.
+     - ``make eco-checks``: the scan flush and ``scan-flush-spare-bad``, and the floorplan check on the ECO's DEF with its test ``test_spare_that_drives_a_net_fails``
+   * - E4
+     - A lone core reset clears status and enable, so later drops and lock losses never raise ``irq``.
+     - serious
+     - The core reset sets ``CORE_RESET`` and its enable, so ``irq`` rises after every core reset until software clears the bit.
+     - ``test=core_reset`` (``irq`` rises within its bound, the other enables read 0); ``test=ahb_reset`` (``hresetn`` alone keeps the core's status)
+   * - E5
+     - 1.0 and 1.1 share one set of committed views and pin orders, so whichever release does not match ``views/`` fails.
+     - serious
+     - The 1.1 views and pin orders are committed in ``views_1_1``, written from the ECO's database, and the ECO configuration and its pin-order check point there.
+     - ``rebuilt`` and the pin-order checks of both releases in run 016
+   * - E6
+     - The start database was to be rebuilt from the tag ``v1.0``, which needs history and fails on a shallow clone or an export.
+     - minor
+     - The 1.0 RTL and scripts stay in the tree, and the 1.1 changes are patches in ``eco/`` applied to a copy.
+     - ``make signoff`` from a clean checkout building both, run 016
+   * - E7
+     - New sinks on existing leaves move the latency of the flip-flops already there, and hold was to be repaired on the touched nets alone.
+     - minor
+     - Hold is judged on the whole design after the ECO's routing and extraction, and a delay cell goes in at every miss; the 1.0 cells stay where they are.
+     - The ECO's whole run in run 016, hold at FF in both modes
+   * - E8
+     - Two outcomes were unstated: a counter write and its event in one cycle, and ``LOCK_LOST`` raised by clearing ``RX_ENABLE`` while locked.
+     - minor
+     - Both are stated in the interface's table of meeting requests.
+     - ``test=registers`` (a lane reset stepped one core cycle at a time across a ``LOCK_LOSSES`` write and across a clearing write); ``test=registers`` and ``test=core_reset`` (``RX_ENABLE`` cleared while locked)
+
 Mutants
 -------
 

@@ -140,3 +140,104 @@ ready input and for the data outputs. ``chS_ready`` drives the load enable of
 the port registers through a buffer tree placed beside them, so its whole path
 fits in those 301 ps. The west-facing slice memories' read data crosses their
 pair on M6 to the output strip, about 70 um, inside a full cycle.
+
+Release 1.1: interrupt and spare cells
+--------------------------------------
+
+Release 1.1 adds the interrupt output ``irq`` with its two registers and puts
+spare cells into the layout, as an ECO on the routed 1.0 database. The 1.0
+RTL, constraints and scripts stay in the tree unchanged, so ``make`` still
+rebuilds the 1.0 layout, and every 1.1 change to the RTL, the constraints, the
+bench, the model and the check scripts is a patch in ``eco/``. ``make
+eco-source`` applies the patches in the order of their numbers to a copy of
+the tree in ``build/eco/src``, where the 1.1 synthesis, bench and checks run.
+
+What changes
+~~~~~~~~~~~~
+
+The 1.1 RTL keeps every 1.0 register and gives new next-state logic to four
+groups of them: the transfer state and ``hresp``, which now accept offsets
+0x40 and 0x44, ``CONTROL``, which is written on the first register page only,
+and the 32 response registers, which return the interrupt registers on the
+second page. It adds 28 registers: the page bit at each step of the request
+crossing (``access_page``, ``request_page``, ``core_page``), the 11 status and
+11 enable bits, ``irq_pending`` and the two synchronizer stages.
+
+The ECO does not replace the 1.0 logic of the changed registers. The patch
+logic, ``flow/eco/irq_patch.sv``, takes the net on each changed register's D
+pin as one of its inputs and selects the 1.1 value in front of it only where
+1.1 differs, for example on a read of the second page. It is synthesized
+alone with the design's libraries and register rules (about 180 cells), and
+the ECO stage copies its cells into the database, with the registers named as
+in the synthesized 1.1 netlist. No 1.0 cell is removed, and the sign-off's
+equivalence check compares the final netlist with the resynthesized 1.1 RTL
+register by register.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds the functions that a metal-only fix most often needs. The
+cells are those the 1.0 netlist uses most at drive x1 or x2: INVx1 (7,370
+instances in the RVT flavor), BUFx2 (5,333), NAND2x1, NOR2x1 and OAI22x1, all
+RVT, and DFFHQNx1 in LVT, the design's flip-flop. The 1.0 netlist has no
+AOI22 at those drives, so the group takes AOI22x1 in RVT.
+
+========================= =====================================================
+Group                     Cells
+========================= =====================================================
+Logic                     2 INVx1, NAND2x1, NOR2x1, AOI22x1, OAI22x1, BUFx2
+Flip-flops                2 DFFHQNx1, clock and data tied low
+Tie-off                   one TIELOx1 for every input of the group
+========================= =====================================================
+
+The groups stand on a staggered grid over the row regions: points 26 um
+apart in each row of points, rows 22.5 um apart, and every other row shifted
+by 13 um, so that no place is more than 15 um from a point. Points on a macro
+or its halo are dropped, which leaves 34 groups and uncovers the edges of the
+macros and the pin strips. The ECO stage then adds a group at the logic cell
+farthest from any group until every cell is within reach, which took 40 more.
+The 74 groups hold 740 cells and 148 flip-flops in 92.8 um2, 1.2% of the cell
+area, and after legalization every logic cell lies within 15.1 um of a group.
+Spare outputs are left open, and the cells are named ``spare_gNN_KIND``.
+
+ECO stage
+~~~~~~~~~
+
+``flow/eco/irq_eco.tcl`` runs on ``7_eco.odb`` of the 1.0 flow at 8 threads:
+
+- record the 1.0 cells and their fill, take the fill out and lock every cell
+- add ``irq`` on M5 on the north edge, 0.528 um east of ``hresp`` (the AHB
+  pins' own spacing), with its port buffer
+- copy the patch cells in, place each at the mean of the pins that it meets,
+  and legalize them into free sites
+- hang each new flip-flop on the nearest leaf of its clock that already
+  clocks control-port registers, at most four a leaf
+- stitch each new flip-flop into its clock's chain in front of the nearest
+  stitched flip-flop of that clock
+- add the spare groups, route the new and changed nets incrementally and
+  extract the wires
+- repair the patch logic to 40 ps of setup with the 1.0 cells and nets held,
+  since it was built without its loads
+- put delay cells at every hold miss of the whole design and at the patch's
+  own endpoints below the flow's 5 ps margin, then route and extract again
+- put back the 1.0 fillers that no new cell covers, under their own names,
+  fill the rest, and write the list of changes
+
+The stage writes ``build/eco/layout/changes.txt``, which lists every added and
+resized cell, the replaced fillers and the clock leaves that the new
+flip-flops load. ``scripts/frozen_table.py`` turns it into the ``[frozen]``
+table of the ECO's sign-off configuration, and ``make eco-frozen-check`` fails
+when the committed table differs from it.
+
+Clocking and crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+The new core flip-flops sit on seven leaves of the core tree and the new
+``hclk`` flip-flops on three leaves of the ``hclk`` tree, and both trees keep
+their insertion and skew. ``irq_pending`` crosses into ``hclk`` through a
+two-flop synchronizer whose second stage drives the port, and only that
+stage is cleared by the ``hclk`` side's reset, so nothing but the foreign
+signal reaches the first stage. The crossing has a 700 ps maximum delay with
+clock latency ignored and no hold check, like the other single-bit
+synchronizers. The page bit rides the existing request crossing and is held
+with the request, under an exception of its own.
