@@ -87,7 +87,7 @@ early: place
 # the commands of the views, pictures and patches. It stops at the first
 # missing one.
 NEEDS_COMMANDS := klayout convert patch sha256sum tar git
-NEEDS_PYTHON := pytest docutils
+NEEDS_PYTHON := pytest klayout
 needs: tools-check
 	@for command in $(NEEDS_COMMANDS); do \
 	  command -v $$command > /dev/null || { echo "needs: the command $$command is missing"; exit 1; }; \

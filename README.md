@@ -101,11 +101,20 @@ report, a review or a failing test, and is listed here; none has been made.
 
 ## Using it
 
-You need the installed `signoff` command, the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, ImageMagick for
-the picture, and the team's synthesis, layout, simulation and equivalence
-tools named in [tools/README.rst](tools/README.rst). `make help` lists the
-targets.
+You need:
+
+- the installed `signoff` command, which is the sign-off of this project;
+- the team's synthesis, layout, simulation and equivalence tools, named with
+  their versions in [tools/README.rst](tools/README.rst);
+- OpenROAD, Verilator and KLayout, and the ASAP7 platform of
+  OpenROAD-flow-scripts in `$FLOW_HOME`, with the process kits in
+  `$PDK_ROOT`;
+- Python 3 with the packages `pytest` and `klayout` (`python3 -m pip install
+  pytest klayout`);
+- ImageMagick (`convert`), `patch`, `git`, `tar` and `sha256sum`.
+
+`make needs` checks all of these, and `make signoff` runs it first and stops
+with the name of whatever is missing. `make help` lists the targets.
 
 The test command, which CI runs, is:
 
