@@ -30,7 +30,7 @@ design.evalTclString(f"save_image -resolution {resolution} -area {{{area}}} {hid
 
 # Mark the added cells over the placed cells, without wires, the spares in
 # yellow and the rest of the ECO in magenta, each at least 7 pixels wide so
-# that it shows
+# that it shows, and keep 32 colours so that the file stays small
 added = [line.split()[1] for line in open(changes) if line.startswith("added ")]
 height = block.dbuToMicrons(die.dy()) / resolution
 commands = []
@@ -52,7 +52,7 @@ for name in added:
     commands.append(f"-fill {colour} -stroke black -strokewidth 1 -draw \"rectangle {centre_x - half_x:.1f},{centre_y - half_y:.1f} {centre_x + half_x:.1f},{centre_y + half_y:.1f}\"")
 script = picture + ".draw.sh"
 with open(script, "w") as handle:
-    handle.write(f"convert {plain} " + " ".join(commands) + f" {picture}\n")
+    handle.write(f"convert {plain} " + " ".join(commands) + f" -colors 32 PNG8:{picture}\n")
 if os.system(f"sh {script}") != 0:
     sys.exit("picture: convert failed")
 print(f"Wrote {picture} at {resolution:.3f} um a pixel, {counts['eco']} ECO cells and {counts['spare']} spare cells marked")
