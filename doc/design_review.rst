@@ -182,7 +182,8 @@ covers it. Run 016 is the ``make signoff`` that built both releases.
 Mutants
 -------
 
-Six mutants of the sign-off mutant run survived the bench. Two are answered by
+Six mutants of the sign-off mutant run survived the 1.0 bench, and one more
+of the release 1.1 logic survived the 1.1 bench (M7). Two are answered by
 checks added for them, M4 in the bench and M6 in the reset check, which the
 mutant run does not count. The other four change nothing that a zero-delay
 simulation can observe, so no test can tell them from the design. Mutants are
@@ -227,6 +228,11 @@ named by their number in the mutant run.
      - minor
      - In two states only the toggle's flips count, and the flip from the extra clear reaches the core while its read pointers are reloaded, which masks overflow events. Without the clear at power-up the toggle stays unknown in four states, and so does the lane's overflow count. The reset check now reads every register after reset.
      - ``make reset-check``. The mutant run simulates in two states and cannot catch it.
+   * - M7
+     - Mutant 18 of release 1.1: ``irq_pending`` is not set by the core reset, so after a lone core reset it takes ``CORE_RESET`` and its enable one core cycle later.
+     - none
+     - None. ``irq`` then rises one core cycle later than in the design, which is still inside the bound of 4 core cycles and 3 ``hclk`` cycles after ``core_rst_n`` falls, so no check of the specification can tell the two apart.
+     - The bound is checked by ``test=core_reset`` of release 1.1.
 
 Open points
 -----------

@@ -290,6 +290,40 @@ at two threads against one at four. The SPEF files name the layout tool's
 version in their header, so a new version of the tool changes their
 checksums.
 
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0 layout with an ECO: the interrupt output ``irq`` and
+its registers, and spare cells for later metal-only changes. Everything on
+this page holds for it, with the differences below. Its figures come from
+run 016.
+
+``irq`` is on the north edge, on M5 at x = 64.572 um, between ``hresp`` and
+``scan_clk``, with the pin shape and spacing of the AHB outputs. No other pin
+moved, and the north edge now has 187 pins. Time it as the AHB outputs: 1.0 ns
+of output delay against ``hclk``, minimum 0. Its crossing from the core into
+``hclk`` is a two-flop synchronizer, so it needs nothing at the top.
+
+The new flip-flops hang on seven leaves of the core tree and three of the
+``hclk`` tree. The core tree kept its insertion of 324.1 ps and skew of
+28.1 ps, and the ``hclk`` tree moved from 136.7 to 137.5 ps of insertion,
+with 2.8 ps of skew, at SS. Chain 8 (``hclk``) now holds 89 flip-flops, and
+chains 9 to 16 hold 1,344 to 1,358.
+
+The 74 spare groups sit on a staggered grid over the rows, with more groups
+along the macros' edges and the pin strips, so that every logic cell is within
+15.1 um of one. A group is ten cells named ``spare_gNN_KIND``: two INVx1, a
+NAND2x1, a NOR2x1, an AOI22x1, an OAI22x1 and a BUFx2 in RVT, two DFFHQNx1 in
+LVT, and one TIELOx1 that ties every input and both clocks low. In all there
+are 740 cells and 92.8 um2. Their outputs are open, they are on no scan chain,
+and they are marked so that no repair tool touches them. To use one, cut its
+inputs from the group's tie net (``spare_gNN_tie_lo``) and route them and its
+output in metal.
+
+The views of release 1.1 are in ``views_1_1``, written by ``make eco-handoff``
+from the ECO's database into ``build/handoff_1_1`` and copied there by ``make
+eco-handoff-update``. ``views`` stays as released for 1.0.
+
 Open items
 ----------
 
