@@ -233,7 +233,63 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
    // Test: core resets
  
    // ERROR while the core is still seen in reset, otherwise performed
-@@ -1457,6 +1640,7 @@
+@@ -1444,6 +1627,55 @@
+     close_after_clearing();
+   endtask
+ 
++  // Read of SCRATCH open at a core reset. For a read that the core must have
++  // performed, core_rst_n falls while hclk is low before the third data-phase edge,
++  // 3.2 to 4.1 core cycles after the request leaves. The core takes and performs the
++  // read by the fourth core edge after the request leaves, and the reset acts from
++  // the third core edge after the fall, more than five cycles after it. The answer
++  // still needs two synchronizer edges and its register in hclk, so an ERROR caused
++  // by the reset would show in hresp.
++  task automatic core_reset_with_read_open(input bit performed);
++    logic [31:0] value;
++    logic [31:0] data;
++    logic resp;
++    real launched;
++    real asserted;
++    string answer;
++    $display("%0.1f ns: core reset with a read pending", $realtime);
++    value = 32'(random64()) | 32'h8000_0001;
++    reg_write(REG_SCRATCH, value);
++    ahb_begin(1'b0, REG_SCRATCH, '0);
++    launched = ahb_address_time + HCLK_NS;
++
++    // assert late, or anywhere from just before the first data-phase edge
++    if (performed) wait_until(launched + 2.0 * HCLK_NS - 1.0 + 0.9 * random_real());
++    else wait_until(launched - 0.5 + (2.0 * HCLK_NS - 0.5) * random_real());
++    asserted = $realtime;
++    core_reset_assert();
++    ahb_end(data, resp);
++    if (resp === 1'b1) answer = "ERROR";
++    else answer = "OKAY";
++    $display("%0.1f ns:   core reset %0.3f ns after the address phase, read answered %s", $realtime,
++             asserted - ahb_address_time, answer);
++
++    // accept ERROR, or OKAY with the value from before the reset
++    if (performed && resp !== 1'b0)
++      fail("read performed by the core before its reset answered ERROR");
++    if (asserted < launched - 0.05 && resp !== 1'b1)
++      fail("read open at core reset, and not yet passed to the core, answered OKAY");
++    if (resp === 1'b0 && data !== value)
++      fail($sformatf("read open at core reset answered OKAY with 0x%08h, SCRATCH was 0x%08h", data, value));
++
++    // check that the reset cleared SCRATCH
++    wait_until(asserted + RESET_MIN_NS + 40.0 * random_real());
++    core_reset_release();
++    #(40.0);
++    reg_read_retry(REG_SCRATCH, data);
++    if (data !== 32'h0) fail($sformatf("SCRATCH 0x%08h after a core reset with a read pending", data));
++    close_after_clearing();
++    wait_recovered(5000.0);
++  endtask
++
+   task automatic test_core_reset();
+     logic [31:0] data;
+     logic resp;
+@@ -1457,6 +1689,7 @@
      wait_delivered(300, 5000.0);
  
      // mid-traffic at a write pointer with many set bits
@@ -241,7 +297,17 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
      wait_write_pointer(0, 125, 2000.0);
      wait_clock_offset(2);
      core_reset_in_traffic("at lane 0 write pointer 126");
-@@ -1516,6 +1700,7 @@
+@@ -1503,6 +1736,9 @@
+       wait_recovered(5000.0);
+     end
+ 
++    // read pending in the core, once performed and twice either way
++    for (int k = 0; k < 3; k++) core_reset_with_read_open(k == 0);
++
+     // core reset while idle, then every written register read back
+     $display("%0.1f ns: core reset while idle", $realtime);
+     stop_traffic();
+@@ -1516,6 +1752,7 @@
      for (int l = 0; l < LANES; l++) reg_write(REG_LANE + 4 * l, 32'h2222_0000 + l);
      reg_write(REG_SCRATCH, 32'h3333_4444);
      reg_write(REG_CONTROL, 32'h0);
@@ -249,7 +315,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
      repeat (20) @(posedge hclk);
      wait_clock_offset(random_below(2));
      core_reset_assert();
-@@ -1530,6 +1715,7 @@
+@@ -1530,6 +1767,7 @@
      reg_expect(REG_CELLS_OUT, 32'h0, "CELLS_OUT");
      reg_expect(REG_LOCK_LOSSES, 32'h0, "LOCK_LOSSES");
      for (int l = 0; l < LANES; l++) reg_expect(REG_LANE + 4 * l, 32'h0, $sformatf("LANE_%0d", l));
@@ -257,7 +323,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
      close_disruption();
      start_markers(128);
      start_traffic(100000);
-@@ -1553,6 +1739,38 @@
+@@ -1553,6 +1791,38 @@
      if (hrdata !== 32'd0) fail($sformatf("hrdata is %h after hresetn, not 0", hrdata));
    endtask
  
@@ -296,7 +362,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
    task automatic test_ahb_reset();
      logic [31:0] data;
      logic resp;
-@@ -1618,6 +1836,59 @@
+@@ -1618,6 +1888,59 @@
  
      drain();
      final_checks();
@@ -356,7 +422,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
    endtask
  
    // Test: markers withheld, a long lane reset, paused lanes and RX_ENABLE
-@@ -1671,6 +1942,7 @@
+@@ -1671,6 +1994,7 @@
      int leader;
      int least;
      bit held_seen;
@@ -364,7 +430,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
      overflow_possible = 1'b1;
      power_up();
      queue_count = 8;
-@@ -1742,11 +2014,12 @@
+@@ -1742,11 +2066,12 @@
        // stop a lane clock: the leader fills first and must count it
        lane = (leader + 1 + random_below(LANES - 1)) % LANES;
        $display("%0.1f ns: lane %0d clock stopped for 110 words", $realtime, lane);
@@ -378,7 +444,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
        lane_pause[lane] = 1'b0;
        #(2.0 * lane_period[lane]);
        end_hard_window(lane_pos_now[lane] - 2);
-@@ -1759,11 +2032,12 @@
+@@ -1759,11 +2084,12 @@
        if (lane_after[lane][31:16] != lane_before[lane][31:16]) fail($sformatf("stopped lane %0d counted an overflow", lane));
        expect_locked("after the stopped lane");
        expect_lock_losses();
@@ -392,7 +458,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
  
      // overflow again until the odd lanes have their toggle set and the even lanes clear
      for (int l = 0; l < LANES; l++) begin
-@@ -1811,6 +2085,38 @@
+@@ -1811,6 +2137,38 @@
      reg_expect(REG_CELLS_IN, 32'(CASE_CELLS), "CELLS_IN");
    endtask
  
@@ -431,7 +497,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
    // Test: stalled channels
  
    task automatic test_stall();
-@@ -1820,6 +2126,7 @@
+@@ -1820,6 +2178,7 @@
      drops_allowed = 1'b1;
      exact_drops = 1'b1;
      power_up();
@@ -439,7 +505,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
      queue_count = 4;
      start_markers(128);
      start_traffic(100000);
-@@ -1840,6 +2147,7 @@
+@@ -1840,6 +2199,7 @@
  
      // every channel stalled: slices fill to 128, then cells are dropped
      $display("%0.1f ns: every channel stalled", $realtime);
@@ -447,7 +513,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
      for (int s = 0; s < SLICES; s++) ready_mode[s] = READY_LOW;
      even_fill = 1'b1;
  
-@@ -1854,15 +2162,18 @@
+@@ -1854,15 +2214,18 @@
      if (least_choices < 400) fail($sformatf("only %0d cells placed while every channel was stalled", least_choices));
      even_fill = 1'b0;
      least_choice = 1'b0;
@@ -466,7 +532,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
      @(negedge core_clk);
      for (int s = 0; s < SLICES; s++) begin
        beats_before[s] = beats_on[s];
-@@ -1908,6 +2219,7 @@
+@@ -1908,6 +2271,7 @@
      if (data[24] !== 1'b0 || data[23:16] !== 8'h00 || data[0] !== 1'b0) fail($sformatf("STATUS 0x%08h after power-up", data));
      for (int r = 0; r < 4; r++) reg_expect(REG_CELLS_IN + 4 * r, 32'h0, "counter");
      for (int l = 0; l < LANES; l++) reg_expect(REG_LANE + 4 * l, 32'h0, $sformatf("LANE_%0d", l));
@@ -474,7 +540,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
  
      // read and write
      $display("%0.1f ns: read and write", $realtime);
-@@ -1941,7 +2253,7 @@
+@@ -1941,7 +2305,7 @@
        ahb_access(1'b1, REG_SCRATCH + offset, 32'hDEAD_1000 + offset, data, resp);
        if (resp !== 1'b1) fail($sformatf("write at 0x%0h answered OKAY", REG_SCRATCH + offset));
      end
@@ -483,7 +549,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
        ahb_access(1'b1, address, 32'hDEAD_2000, data, resp);
        if (resp !== 1'b1) fail($sformatf("write at unmapped 0x%0h answered OKAY", address));
        ahb_access(1'b0, address, '0, data, resp);
-@@ -1949,6 +2261,8 @@
+@@ -1949,6 +2313,8 @@
      end
      reg_expect(REG_SCRATCH, 32'hCAFE_0001, "SCRATCH after refused writes");
      for (int r = 0; r < 4; r++) reg_expect(REG_CELLS_IN + 4 * r, 32'h0, "counter after refused writes");
@@ -492,7 +558,7 @@ diff -ruN a/tb/pbuf_tb.sv b/tb/pbuf_tb.sv
  
      // IDLE and BUSY get zero-wait OKAY; nothing starts while hready is low
      $display("%0.1f ns: IDLE, BUSY and hready low", $realtime);
-@@ -2049,6 +2363,223 @@
+@@ -2049,6 +2415,223 @@
      $display("%0.1f ns:   CELLS_OUT rose by %0d; %0d to %0d cells left after the write", $realtime, data - 32'h0010_0000, after_answer, after_address);
      if (data < 32'h0010_0000 + after_answer || data > 32'h0010_0000 + after_address)
        fail($sformatf("CELLS_OUT 0x%08h after a write in traffic", data));
