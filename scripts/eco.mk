@@ -59,7 +59,7 @@ eco-checks: eco-source
 	$(MAKE) --no-print-directory eco-frozen-check
 	$(ECO_COPY) own-checks CHECKS_DB=$(ECO_RESULT)/pbuf.odb CHECKS_SPEF=$(ECO_RESULT)/pbuf.spef CHECKS_DIR=$(abspath build/own_checks_1_1)
 	$(ECO_COPY) gray-report GRAY_DB=$(ECO_RESULT)/pbuf.odb GRAY_SPEF_SS=$(ECO_RESULT)/pbuf.spef \
-	  GRAY_DIR=$(abspath build/gray_report_1_1) GRAY_REPORT=$(abspath reports/gray_buses_1_1.rst)
+	  GRAY_DIR=$(abspath build/gray_report_1_1) GRAY_REPORT=$(abspath reports/gray_buses_1_1.rst) GRAY_ROOT=$(CURDIR)
 	$(ECO_COPY) reset-check SIM_CHECKS_DIR=$(abspath build/sim_checks_1_1)
 	$(ECO_COPY) scan-flush NETLIST=$(ECO_RESULT)/pbuf.v SIM_CHECKS_DIR=$(abspath build/sim_checks_1_1)
 	$(ECO_COPY) scan-flush-spare-bad NETLIST=$(ECO_RESULT)/pbuf.v SIM_CHECKS_DIR=$(abspath build/sim_checks_1_1)
