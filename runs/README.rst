@@ -48,6 +48,10 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
 015   release 1.0 at 7d5e694   release sign-off +43.7     0         +5.9   57 edges 0     47,835       7,758
       (tag v1.0), SIGNOFF
       PASS with --release
+016   release 1.1 ECO on the   whole sign-off   +43.9     0         +1.8   57 edges 0     48,760       7,875
+      1.0 layout: irq, 74      of both
+      spare groups; 1.0 and    releases
+      1.1 SIGNOFF PASS
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are
@@ -62,4 +66,7 @@ the functional mode at SS. Overflow counts gcell edges over the adjusted
 capacity after global routing, and DRC the router's violations. From run 013
 on, the 57 edges over capacity are on M6, where the power grid's via stacks
 take tracks, and every one has free tracks; detailed routing leaves no
-violation. ``runs/signoff.csv`` is the sign-off's record of run 014.
+violation. ``runs/signoff.csv`` is the sign-off's record of run 016, for
+both configurations: ``pbuf`` (release 1.0, equal to run 014's) and
+``pbuf_eco`` (release 1.1). Run 016's row gives release 1.1; its 1.0 figures
+are run 014's.

@@ -13,3 +13,17 @@ pbuf,setup_slack_ns,0.043697
 pbuf,synth_cells,35719
 pbuf,timed_endpoints,54420
 pbuf,wire_length_um,448226
+pbuf_eco,bench_core_cycles_per_cell,2.72
+pbuf_eco,cell_area_um2,7874.79
+pbuf_eco,core_area_um2,36200
+pbuf_eco,die_area_um2,37896.4
+pbuf_eco,excepted_endpoints,720
+pbuf_eco,exceptions,33
+pbuf_eco,hold_slack_ns,0.001819
+pbuf_eco,max_delays_ns,0.7
+pbuf_eco,period_ns,0.941176
+pbuf_eco,power_mw,99.6671
+pbuf_eco,setup_slack_ns,0.043868
+pbuf_eco,synth_cells,35415
+pbuf_eco,timed_endpoints,54536
+pbuf_eco,wire_length_um,450640

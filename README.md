@@ -16,14 +16,19 @@ strip at the east.*
 
 ## Status
 
-The design is **signed off**. The closing run, `make signoff` in a clean
-checkout of commit `4db199d` (run 014), gave **SIGNOFF PASS** in both modes:
-29 checks passed and five had nothing to judge, and `runs/signoff.csv` is its
-record. The pending list `signoff/pending` is empty. The project's own checks
-passed all 195 items on the same routed database, with the scan flush of all
-17 chains, the four-state reset check, the pin orders and the exceptions page.
-`runs/013-power-grid-and-clock-trees.rst` and `runs/014-closing-run.rst` give
-the causes and fixes that led here. Every figure below comes from run 014.
+Both releases are **signed off**. Release 1.0 is the layout that `make
+signoff` builds from the RTL. Release 1.1 adds the interrupt output `irq` and
+74 spare-cell groups as an ECO on that layout, with its own sign-off
+configuration (`signoff/pbuf_eco.toml`). The closing run, `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of commit `5f24702` (run 016),
+rebuilt 1.0 bit for bit as in run 014 and gave **SIGNOFF PASS** for it (29
+checks passed, five had nothing to judge), then ran the ECO and gave
+**SIGNOFF PASS** for release 1.1 (30 checks passed, four had nothing to judge). `runs/signoff.csv` is the
+record of both. The pending list `signoff/pending` is empty. The project's
+own checks passed on both layouts (195 items on 1.0, 198 on 1.1), with the
+scan flush of all 17 chains, the four-state reset check, the pin orders and
+the exceptions page of each release. The figures below are release 1.0's;
+release 1.1's stand beside them under Release 1.1.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -58,7 +63,8 @@ Nothing is pending, but these stay open or unchecked:
 - The comment above the held-request exception in `constraints/func.sdc` says
   the registers load before the request toggle flips; they load on the same
   edge. The exception stands, for the reason that the Timing exceptions page
-  gives.
+  gives. The 1.0 file stays as released, and the release 1.1 constraint patch
+  (`eco/2_constraints.patch`) carries the corrected comment.
 
 The size check bounds the synthesized netlist by the locked 104,000 cells,
 twice the planned 52,000, and the design synthesizes to 35,719 cells. The
@@ -88,6 +94,64 @@ threads and the views at 4, pinned in `flow/config.mk` and
 `tools/handoff.mk`, and at those counts a clean checkout rebuilt every view
 with the same checksums. The hand-off GDS is written without time stamps
 for that reason.
+
+## Release 1.1
+
+Release 1.1 adds the interrupt output `irq` with the registers `IRQ_STATUS`
+(0x40) and `IRQ_ENABLE` (0x44), and 74 spare-cell groups for later changes in
+metal alone, as an ECO on the routed 1.0 database. The 1.0 RTL, constraints
+and scripts stay in the tree as released, and every 1.1 change to the RTL,
+constraints, bench, model and check scripts is a patch in `eco/`, which `make
+eco-source` applies to a copy in `build/eco/src`. The ECO stage
+(`flow/eco/irq_eco.tcl`) splices the separately synthesized patch logic in
+front of the changed registers' D pins, adds the pin, the new flip-flops on
+nearby clock leaves and in their chains, and the spares, and routes only what
+changed. The plan's section "Release 1.1: interrupt and spare cells" gives
+the design, and `runs/016-release-1-1.rst` the run.
+
+<img src="doc/images/pbuf_eco.png" alt="Release 1.1 layout with the ECO cells and spares marked" width="260">
+
+*Release 1.1, run 016: the ECO's cells in magenta near the control port,
+spare groups in yellow.*
+
+| Target | Specification | Release 1.0 | Release 1.1 |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS in both modes | PASS, 29 checks | PASS, 30 checks (with `frozen`) |
+| Frozen layout | placement, pins, pin order, outline and clock tree of 1.0 kept | -- | pass: 925 cells added, 0 removed, resized or moved, 419 nets rerouted |
+| Equivalence | final netlist equal to the synthesized RTL | pass | pass, against the resynthesized 1.1 RTL |
+| Setup, SS, func | no negative slack | +43.7 ps | +43.9 ps |
+| Hold, both modes, SS to FF | no negative slack | +5.9 ps (func, FF) | +1.8 ps (shift, FF), +5.9 ps (func, FF) |
+| `irq` output | 1.0 ns output delay against `hclk`, as the AHB outputs | -- | met in both modes |
+| `irq` synchronizer first stage | at least half a core period (470.6 ps) | -- | 1,799 ps at SS |
+| `core_clk` insertion and skew | 350 ps and 80 ps or less | 324.1 ps, 28.1 ps | 324.1 ps, 28.1 ps |
+| `hclk` insertion and skew | (measured for the ECO) | 136.7 ps, 2.9 ps | 137.5 ps, 2.8 ps |
+| Spare cells | a group within about 15 um of every gate | -- | 74 groups, 740 cells, 92.8 um2; every cell within 15.1 um |
+| Static IR drop | 3% or less per rail | 1.47% VDD, 1.63% VSS | 1.47% VDD, 1.63% VSS |
+| DRC | no class of error beyond a stock block's | 0 beyond them | 0 beyond them |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 97.7%; 90%, 90% | 100%, 97.9%; 90%, 90% |
+| Throughput | at most 2.72 core cycles per cell | 2.72 | 2.72 |
+| Placed cells, power | about 52,000 cells | 47,835, 99.6 mW | 48,760, 99.7 mW |
+
+Run 016 is `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
+commit `5f24702`, and every figure in the table comes from it; the release 1.0 figures are those of run 014 again, since the layout came out bit for bit the same.
+
+The 1.1 views are in `views_1_1` (`make eco-handoff`, then `make
+eco-handoff-update`), and `views` stays as released. To build 1.0, run `make
+place flow-final flow-eco`; to build 1.1 on it, run `make eco-layout`, which
+synthesizes the patched sources and the patch logic and writes the layout to
+`build/eco/layout`. `make signoff` does both and signs both off.
+
+Open in release 1.1, besides what stays open from 1.0:
+
+- The sign-off's frozen check lists the new flip-flops, not the clock leaves
+  they load, so the `[frozen]` table names the flip-flops under `except` and
+  the ten loaded leaves in its reason and in the ECO's list of changes.
+- A write that is open at a core reset and that the core had already
+  performed looks at the ports like one that it had not, since the reset
+  clears what the write set, so the bench checks that outcome for reads
+  only.
+- Mutant 18 of the 1.1 logic survives: it makes `irq` rise one core cycle
+  later after a core reset, which is still inside the specified bound.
 
 ## RTL freeze
 
@@ -125,13 +189,19 @@ four-state reset check, the sequence wrap run, the exceptions check, the
 bench with coverage and mutants through `signoff`, synthesis and layout
 through detailed placement with the placement and floorplan checks, the scan
 flush and the equivalence of the placed netlist with the RTL, and the early
-sign-off of the placed design.
+sign-off of the placed design. For release 1.1 it runs the patched model's
+and scripts' tests and the exceptions check of the patched constraints, the
+1.1 bench through `signoff`, and the early sign-off of the synthesized 1.1
+netlist.
 
 `make signoff` rebuilds everything to GDS, runs the project's own checks
 (clock insertion and skew, Gray buses and synchronizers with the per-bus
 report, SLVT share, utilization, the reset check, the scan flush, the pin
 orders and the exceptions page), writes the hand-off views and then runs the
-whole sign-off; it runs outside CI and takes about 50 minutes on 8 threads.
+whole sign-off; then it runs the release 1.1 ECO on that layout, the same
+checks of release 1.1 in the patched copy (with the spare cells' scan-flush
+case and the check of the `[frozen]` table), its views and its whole
+sign-off. It runs outside CI and took 93 minutes on 8 threads in run 016.
 `make handoff` writes the hand-off views (GDS, DEF, database, LEF, Liberty at
 SS and FF, netlists, SPEF, standalone SDC of both modes) into `build/handoff`;
 the text views are committed in `views/` and the large ones are checked
@@ -148,8 +218,9 @@ the `rumur` package).
 | `tb/`, `tests/` | the self-checking bench, the scan flush, reset check and sequence wrap benches, the tests of the model and the checks, test inputs |
 | `model/` | the reference model in Python and the protocol models |
 | `constraints/` | constraints of the `func` and `shift` modes |
-| `flow/`, `scripts/` | layout settings and scripts, the hand-off scripts, the floorplan check, the own timing checks and report writers |
-| `views/`, `reports/` | committed hand-off views and pin orders, and the per-bus Gray report, each with its generator |
-| `signoff/` | the sign-off configuration, the locked limits, the bump source points and the pending list |
+| `flow/`, `scripts/` | layout settings and scripts, the release 1.1 ECO stage and its patch logic (`flow/eco/`), the hand-off scripts, the floorplan check, the own timing checks and report writers |
+| `views/`, `views_1_1/`, `reports/` | committed hand-off views and pin orders of releases 1.0 and 1.1, and the per-bus Gray reports and own checks' report, each with its generator |
+| `eco/` | the release 1.1 changes, as patches on the released sources |
+| `signoff/` | the sign-off configurations of releases 1.0 and 1.1, the locked limits, the bump source points, the `[frozen]` table of the ECO and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs, a record of each that decided something, and the sign-off record `signoff.csv` |
