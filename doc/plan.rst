@@ -173,6 +173,16 @@ in the synthesized 1.1 netlist. No 1.0 cell is removed, and the sign-off's
 equivalence check compares the final netlist with the resynthesized 1.1 RTL
 register by register.
 
+Bench
+~~~~~
+
+The sign-off's bench allows twelve runs, and release 1.0 uses all twelve, so
+the 1.1 checks are tasks inside the existing runs: the register test, the
+core reset, the AHB reset, the marker loss and the stall run, with a monitor
+of ``irq`` and its bounds that runs in every one. The 1.0 checks stay as they
+were, except the register test's loop over unmapped offsets, which now starts
+at 0x48. The reset check reads ``irq`` and both new registers after reset.
+
 Spare cells
 ~~~~~~~~~~~
 
