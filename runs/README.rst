@@ -52,6 +52,9 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
       1.0 layout: irq, 74      of both
       spare groups; 1.0 and    releases
       1.1 SIGNOFF PASS
+017   release 1.1 at c9e6ccb   release sign-off +43.9     0         +1.8   57 edges 0     48,760       7,875
+      (tag v1.1), SIGNOFF
+      PASS with --release
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are

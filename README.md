@@ -135,6 +135,11 @@ spare groups in yellow.*
 Run 016 is `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
 commit `5f24702`, and every figure in the table comes from it; the release 1.0 figures are those of run 014 again, since the layout came out bit for bit the same.
 
+Release 1.1 is commit `c9e6ccb`, tagged `v1.1`. At that commit
+`signoff run signoff/pbuf_eco.toml --release` gave **SIGNOFF PASS** with the
+release bars (run 017): 31 checks passed, the pending list was empty, and the
+record check found every main figure equal to `runs/signoff.csv`.
+
 The 1.1 views are in `views_1_1` (`make eco-handoff`, then `make
 eco-handoff-update`), and `views` stays as released. To build 1.0, run `make
 place flow-final flow-eco`; to build 1.1 on it, run `make eco-layout`, which
