@@ -23,8 +23,10 @@ configuration (`signoff/pbuf_eco.toml`). The closing run, `make signoff
 SIGNOFF_FLAGS=--record` in a clean checkout of commit `5f24702` (run 016),
 rebuilt 1.0 bit for bit as in run 014 and gave **SIGNOFF PASS** for it (29
 checks passed, five had nothing to judge), then ran the ECO and gave
-**SIGNOFF PASS** for release 1.1 (30 checks passed, four had nothing to judge). `runs/signoff.csv` is the
-record of both. The pending list `signoff/pending` is empty. The project's
+**SIGNOFF PASS** for release 1.1 (30 checks passed, four had nothing to
+judge). `runs/signoff.csv` is the record of both, and the release sign-offs
+passed at the tagged commits (`v1.0`, run 015; `v1.1`, run 017). The pending
+list `signoff/pending` is empty. The project's
 own checks passed on both layouts (195 items on 1.0, 198 on 1.1), with the
 scan flush of all 17 chains, the four-state reset check, the pin orders and
 the exceptions page of each release. The figures below are release 1.0's;
