@@ -500,7 +500,6 @@ foreach inst [$::block getInsts] {
     lappend logic [centre [$inst getBBox]]
   }
 }
-set nearest [lrepeat [llength $logic] 1e18]
 proc cover { x y } {
   upvar logic logic nearest nearest
   set index 0
@@ -512,11 +511,16 @@ proc cover { x y } {
     incr index
   }
 }
-foreach inst $spares {
-  if { [string match *_nand2 [$inst getName]] } {
-    cover {*}[centre [$inst getBBox]]
+proc cover_groups { } {
+  upvar logic logic nearest nearest spares spares
+  set nearest [lrepeat [llength $logic] 1e18]
+  foreach inst $spares {
+    if { [string match *_nand2 [$inst getName]] } {
+      cover {*}[centre [$inst getBBox]]
+    }
   }
 }
+cover_groups
 for { set added_groups 0 } { $added_groups < 60 } { incr added_groups } {
   set farthest 0
   set index 0
@@ -549,12 +553,7 @@ puts [format "ECO: %d spare groups, %d cells, %.1f um2" $::groups [llength $spar
   [expr { $spare_area / double([$::block getDbUnitsPerMicron]) ** 2 }]]
 
 # Measure again from the legalized groups
-set nearest [lrepeat [llength $logic] 1e18]
-foreach inst $spares {
-  if { [string match *_nand2 [$inst getName]] } {
-    cover {*}[centre [$inst getBBox]]
-  }
-}
+cover_groups
 set farthest [tcl::mathfunc::max {*}$nearest]
 puts [format "ECO: every logic cell within %.1f um of a spare group" [ord::dbu_to_microns [expr { round($farthest) }]]]
 
