@@ -18,6 +18,6 @@ The record check compared the run's main figures with ``runs/signoff.csv``,
 written by run 014, and every one lay within its tolerance; they were equal:
 setup +43.7 ps, hold +5.9 ps, 99.6 mW, 7,758 um2 of cells, 448,226 um of
 wire, 2.72 core cycles per cell, 29 exceptions over 712 endpoints. The
-release commit is tagged ``v1.0``. The commits after it change documents and
+release commit is ``7d5e694``. The commits after it change documents and
 reports only, and the own checks' report generator, which ``make signoff``
 runs after the own checks.

@@ -2,7 +2,7 @@ Run 017: release 1.1
 ====================
 
 ``signoff run signoff/pbuf_eco.toml --release`` ran at commit ``c9e6ccb``
-(tagged ``v1.1``), the commit that holds run 016's record, on the layout and
+(the release 1.1 commit), the commit that holds run 016's record, on the layout and
 views that run 016 built in its clean checkout. Only records and documents
 changed between ``5f24702`` and ``c9e6ccb``. With the release bars the
 verdict was SIGNOFF PASS: 31 checks passed, the pending list was empty, and

@@ -2,7 +2,7 @@ Run 021: release 1.2
 ====================
 
 ``signoff run signoff/pbuf_eco_1_2.toml --release`` ran at commit
-``19da34c`` (tagged ``v1.2``), the commit that holds run 020's record, on the
+``19da34c`` (the release 1.2 commit), the commit that holds run 020's record, on the
 layout and views that run 020 built in its clean checkout. Only records and
 documents changed between ``c15ac6c`` and ``19da34c``. With the release bars
 the verdict was SIGNOFF PASS: 32 checks passed, the pending list was empty,

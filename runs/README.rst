@@ -46,14 +46,14 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
       clean checkout,
       SIGNOFF PASS
 015   release 1.0 at 7d5e694   release sign-off +43.7     0         +5.9   57 edges 0     47,835       7,758
-      (tag v1.0), SIGNOFF
+      (release), SIGNOFF
       PASS with --release
 016   release 1.1 ECO on the   whole sign-off   +43.9     0         +1.8   57 edges 0     48,760       7,875
       1.0 layout: irq, 74      of both
       spare groups; 1.0 and    releases
       1.1 SIGNOFF PASS
 017   release 1.1 at c9e6ccb   release sign-off +43.9     0         +1.8   57 edges 0     48,760       7,875
-      (tag v1.1), SIGNOFF
+      (release), SIGNOFF
       PASS with --release
 018   release 1.2 ECO in metal whole sign-off   +43.9     0         +1.8   57 edges 0     48,760       7,875
       on the 1.1 layout: two   of 1.2
@@ -71,7 +71,7 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
       checkout of c15ac6c,     releases
       SIGNOFF PASS for each
 021   release 1.2 at 19da34c   release sign-off +43.9     0         +1.8   57 edges 0     48,760       7,875
-      (tag v1.2), SIGNOFF
+      (release), SIGNOFF
       PASS with --release
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 

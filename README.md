@@ -26,8 +26,11 @@ rebuilt 1.0 and 1.1 with the same checksums as runs 014 and 016 and gave
 **SIGNOFF PASS** for each (29 and 30 checks passed), then ran the 1.2 ECO and
 gave **SIGNOFF PASS** for release 1.2 (31 checks passed, the fault of the
 dropped gate among them). `runs/signoff.csv` is the record of all three, and
-the release sign-offs passed at the tagged commits
-(`v1.0`, run 015; `v1.1`, run 017; `v1.2`, run 021). The pending list
+the release sign-offs passed at the release commits
+(1.0 at `7d5e694`, run 015; 1.1 at `c9e6ccb`, run 017; 1.2 at `19da34c`,
+run 021). A release is named by its commit: `git checkout COMMIT` in a clone,
+then `make signoff`, builds and signs it off (with the releases before it
+from 1.1 on). The pending list
 `signoff/pending` is empty. The project's own checks passed on every layout
 (195 items on 1.0, 198 on 1.1 and 1.2), with the scan flush of all 17 chains,
 the four-state reset check, the pin orders and the exceptions page of each
@@ -79,7 +82,7 @@ record.
 
 ## Release 1.0
 
-Release 1.0 is commit `7d5e694`, tagged `v1.0`. At that commit
+Release 1.0 is commit `7d5e694`. At that commit
 `signoff run signoff/pbuf.toml --release` gave **SIGNOFF PASS** with the
 release bars (run 015): 30 checks passed, the pending list was empty, and
 the record check found every main figure equal to `runs/signoff.csv`. The
@@ -139,7 +142,7 @@ spare groups in yellow.*
 Run 016 is `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
 commit `5f24702`, and every figure in the table comes from it; the release 1.0 figures are those of run 014 again, since the layout came out bit for bit the same.
 
-Release 1.1 is commit `c9e6ccb`, tagged `v1.1`. At that commit
+Release 1.1 is commit `c9e6ccb`. At that commit
 `signoff run signoff/pbuf_eco.toml --release` gave **SIGNOFF PASS** with the
 release bars (run 017): 31 checks passed, the pending list was empty, and the
 record check found every main figure equal to `runs/signoff.csv`.
@@ -211,7 +214,7 @@ same checksums as before. The stage's figures of the changed paths are on its
 own extraction; on the sign-off's extraction they were within 6 ps of them
 (run 018, on the same layout).
 
-Release 1.2 is commit `19da34c`, tagged `v1.2`. At that commit
+Release 1.2 is commit `19da34c`. At that commit
 `signoff run signoff/pbuf_eco_1_2.toml --release` gave **SIGNOFF PASS** with
 the release bars (run 021): 32 checks passed, the pending list was empty,
 and the record check found every main figure equal to `runs/signoff.csv`.
