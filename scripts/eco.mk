@@ -10,27 +10,28 @@ ECO_TREE_FILES = $(shell git ls-files --cached --others --exclude-standard $(ECO
 
 eco-source: $(ECO_DIR)/design.json
 
-# A stamp that changes only with the content of the tree or the patches
-$(ECO_DIR)/source.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_TREE_FILES) $(ECO_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# A stamp that changes only with the content of the tree or of the patches.
+# Argument: the patches.
+source_stamp = @set -e; mkdir -p $(@D); sha256sum $(ECO_TREE_FILES) $(1) > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Copy the tree, apply each patch in the order of its number, and write a
-# design description whose paths count from the project's root
+# Copy the tree, apply the patches in the order given, and write a design
+# description whose paths count from the project's root. Arguments: name,
+# copy, patches, design description.
+patched_copy = @set -e; rm -f $(4); echo "$(1): copying the released sources to $(2)"; \
+  rm -rf $(2).new; mkdir -p $(2).new; tar cf - $(ECO_TREE_FILES) | tar xf - -C $(2).new; \
+  for patch in $(3); do \
+    echo "$(1): applying $$patch"; \
+    patch -p1 -s --no-backup-if-mismatch -d $(2).new < $$patch || exit 1; \
+  done; \
+  rm -rf $(2); mv $(2).new $(2); \
+  python3 scripts/eco_design.py $(2)/design.json $(2) $(4)
+
+$(ECO_DIR)/source.sha256: FORCE
+	$(call source_stamp,$(ECO_PATCHES))
+
 $(ECO_DIR)/design.json: $(ECO_DIR)/source.sha256
-	@rm -f $@
-	@echo "eco: copying the released sources to $(ECO_SRC)"
-	@rm -rf $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new
-	@tar cf - $(ECO_TREE_FILES) | tar xf - -C $(ECO_SRC).new
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; \
-	done
-	@rm -rf $(ECO_SRC)
-	@mv $(ECO_SRC).new $(ECO_SRC)
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+	$(call patched_copy,eco,$(ECO_SRC),$(ECO_PATCHES),$@)
 
 # Checks and views of the ECO's layout, run in the patched copy so that they
 # read the 1.1 constraints, tests and scripts

@@ -10,28 +10,12 @@ ECO12_COPY = $(MAKE) --no-print-directory -C $(ECO12_SRC)
 
 eco12-source: $(ECO12_DIR)/design.json
 
-# A stamp that changes only with the content of the tree or of either set of
-# patches
 $(ECO12_DIR)/source.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_TREE_FILES) $(ECO_PATCHES) $(ECO12_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call source_stamp,$(ECO_PATCHES) $(ECO12_PATCHES))
 
-# Copy the tree, apply the 1.1 patches and then the 1.2 ones, each set in the
-# order of its numbers
+# The 1.1 patches and then the 1.2 ones, each set in the order of its numbers
 $(ECO12_DIR)/design.json: $(ECO12_DIR)/source.sha256
-	@rm -f $@
-	@echo "eco12: copying the released sources to $(ECO12_SRC)"
-	@rm -rf $(ECO12_SRC).new
-	@mkdir -p $(ECO12_SRC).new
-	@tar cf - $(ECO_TREE_FILES) | tar xf - -C $(ECO12_SRC).new
-	@for patch in $(ECO_PATCHES) $(ECO12_PATCHES); do \
-	  echo "eco12: applying $$patch"; \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO12_SRC).new < $$patch || exit 1; \
-	done
-	@rm -rf $(ECO12_SRC)
-	@mv $(ECO12_SRC).new $(ECO12_SRC)
-	python3 scripts/eco_design.py $(ECO12_SRC)/design.json $(ECO12_SRC) $@
+	$(call patched_copy,eco12,$(ECO12_SRC),$(ECO_PATCHES) $(ECO12_PATCHES),$@)
 
 # Layers that the metal-only change may route on
 PBUF_ECO_MIN_LAYER ?= M2
