@@ -16,6 +16,7 @@ include scripts/eco.mk
 include tools/eco.mk
 include scripts/eco_1_2.mk
 include tools/eco_1_2.mk
+include scripts/grade_1200.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
@@ -43,17 +44,21 @@ help:
 	@echo "make signoff      every stage to GDS, the own checks and the whole sign-off of release 1.0,"
 	@echo "                  then the release 1.1 ECO on that layout and the release 1.2 ECO on 1.1,"
 	@echo "                  each with its own checks and sign-off (outside CI);"
+	@echo "                  and the 1.2 GHz grade's bench, coverage and mutants;"
 	@echo "                  SIGNOFF_FLAGS=--record renews runs/signoff.csv"
 	@echo "make eco-layout   the release 1.1 ECO on the routed 1.0 design (build/eco/layout)"
 	@echo "make eco-checks   the own checks of the ECO, run in the patched copy of the sources"
 	@echo "make eco12-layout the release 1.2 metal-only ECO on the routed 1.1 design (build/eco_1_2/layout)"
 	@echo "make eco12-checks the own checks of release 1.2, run in its patched copy"
 	@echo "make handoff      hand-off views of the routed design in build/handoff, handoff-check against views/"
+	@echo "make grade-bench-check the 1.2 GHz grade's bench copy against the locked bench and its patch"
+	@echo "make grade-place  synthesis and placement of the 1.2 GHz grade (build/grade_1200)"
+	@echo "make grade-cts    its clock trees and the own checks on them; make grade-place-report its timing"
 
 # What CI runs: the bench and mutants beside the layout, then the checks of
 # the placed design
 CI_STEPS := tools-check unit reset-check sequence-wrap exceptions-check function place scan-flush-placed equiv-placed early \
-  eco-unit eco-function eco-early eco12-unit eco12-function eco12-early
+  eco-unit eco-function eco-early eco12-unit eco12-function eco12-early grade-bench-check grade-bench-check-bad grade-function
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -120,12 +125,13 @@ signoff_release = @mkdir -p build/signoff; echo "signoff: $(1), log in build/sig
   $(SIGNOFF) run $(1) -j $(SIGNOFF_THREADS_$(2)) $(SIGNOFF_FLAGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1; \
   status=$$?; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/$(2).log | sed "s/^/$(2): /"; exit $$status
 
-.PHONY: build-1-0 build-1-1 build-1-2 signoff-1-0 signoff-1-1 signoff-1-2
+.PHONY: build-1-0 build-1-1 build-1-2 signoff-1-0 signoff-1-1 signoff-1-2 signoff-2-0-function
 
 signoff:
 	$(MAKE) --no-print-directory needs
 	$(MAKE) --no-print-directory -j 3 signoff-1-0 signoff-1-1 signoff-1-2
-	@for name in pbuf pbuf_eco pbuf_eco_1_2; do tail -1 build/signoff/$$name.log; done
+	$(MAKE) --no-print-directory signoff-2-0-function
+	@for name in pbuf pbuf_eco pbuf_eco_1_2 pbuf_1200_function; do tail -1 build/signoff/$$name.log; done
 
 build-1-0:
 	$(MAKE) --no-print-directory place
@@ -158,6 +164,13 @@ signoff-1-1: build-1-1
 
 signoff-1-2: build-1-2 signoff-1-1
 	$(call signoff_release,$(ECO12_CONFIG),pbuf_eco_1_2)
+
+# Release 2.0, the 1.2 GHz speed grade, is not yet implemented: its bench,
+# coverage and mutants on the release 1.2 RTL at 833.333 ps, once the
+# others are done
+SIGNOFF_THREADS_pbuf_1200_function := 14
+signoff-2-0-function: grade-bench-check
+	$(call signoff_release,$(GRADE_CONFIG) $(GRADE_FUNCTION_ONLY),pbuf_1200_function)
 
 picture: flow-picture
 

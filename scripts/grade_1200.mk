@@ -1,0 +1,91 @@
+# Release 2.0, the 1.2 GHz speed grade: the release 1.2 sources with the
+# grade's own patches in grade_1200/, in a build folder of its own
+
+GRADE_DIR := build/grade_1200
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(sort $(wildcard grade_1200/*.patch))
+GRADE_ALL_PATCHES = $(ECO_PATCHES) $(ECO12_PATCHES) $(GRADE_PATCHES)
+GRADE_COPY = $(MAKE) --no-print-directory -C $(GRADE_SRC)
+GRADE_CONFIG := signoff/pbuf_1200.toml
+
+.PHONY: grade-source
+
+grade-source: $(GRADE_DIR)/design.json
+
+$(GRADE_DIR)/source.sha256: FORCE
+	$(call source_stamp,$(GRADE_ALL_PATCHES))
+
+# The 1.1 patches, the 1.2 ones and then the grade's, each set in the order
+# of its numbers
+$(GRADE_DIR)/design.json: $(GRADE_DIR)/source.sha256
+	$(call patched_copy,grade,$(GRADE_SRC),$(GRADE_ALL_PATCHES),$@)
+
+# The sign-off's lock compares only committed files, so the bench that the
+# grade's sign-off runs is checked here: the copy's bench must be the locked
+# bench with the locked patches and the grade's bench patch alone, its data
+# the locked files, and its runs those of release 1.2
+GRADE_BENCH_PATCHES := eco/3_bench.patch eco/1_2/3_bench.patch grade_1200/3_bench.patch
+GRADE_BENCH_CHECK = python3 scripts/bench_copy_check.py --bench tb/pbuf_tb.sv $(addprefix --patch ,$(GRADE_BENCH_PATCHES)) \
+  --data tests/cases/descrambler_kat.hex --data tests/cases/skew_lanes.hex --data tests/cases/skew_cells.hex \
+  --runs-of $(ECO12_DIR)/design.json --period core_clk=0.833333
+
+.PHONY: grade-bench-check grade-bench-check-bad
+
+grade-bench-check: grade-source eco12-source
+	$(GRADE_BENCH_CHECK) $(GRADE_DIR)/design.json
+
+# The same check must fail on a copy whose design description lost a run
+grade-bench-check-bad: grade-source eco12-source
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"].remove("+test=stall +seed=1"); \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(GRADE_DIR)/design.json $(GRADE_DIR)/design_run_removed.json
+	@if $(GRADE_BENCH_CHECK) $(GRADE_DIR)/design_run_removed.json > $(GRADE_DIR)/bench_check_bad.log 2>&1; then \
+	  echo "grade-bench-check-bad: the check passed a copy without the stall run"; exit 1; \
+	else grep "bench_copy_check:" $(GRADE_DIR)/bench_check_bad.log | head -3 | sed 's/^/grade-bench-check-bad: failed as it should: /'; fi
+
+# The grade's function on the RTL: lock, design and bench in CI; make
+# signoff adds coverage and mutants (GRADE_FUNCTION_ONLY)
+GRADE_FUNCTION_ONLY := --only lock,design,bench,coverage,mutants
+
+.PHONY: grade-function
+
+grade-function: grade-bench-check
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out build/ci/grade_function
+
+# Synthesis and placement of the grade in its copy, with the grade's
+# constraints and flow settings, in its own build folders
+GRADE_SYNTH_DIR := $(abspath $(GRADE_DIR)/synth)
+GRADE_LAYOUT_WORK := $(abspath $(GRADE_DIR)/flow)
+GRADE_LAYOUT = $(GRADE_COPY) SYNTH_DIR=$(GRADE_SYNTH_DIR) LAYOUT_WORK=$(GRADE_LAYOUT_WORK) LAYOUT_NETLIST=$(GRADE_SYNTH_DIR)/pbuf.v
+
+.PHONY: grade-synth grade-place
+
+grade-synth: grade-source
+	$(GRADE_COPY) SYNTH_DIR=$(GRADE_SYNTH_DIR) synth
+
+grade-place: grade-synth
+	$(GRADE_LAYOUT) flow-place
+
+# Timing of the grade's placement at SS against its budgets: path groups, the
+# ready paths in legs, the worst register-to-register paths, fill outputs,
+# synchronizer first stages and the threshold flavours
+GRADE_FLOW_RUN = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(GRADE_SRC)/flow/config.mk) \
+  WORK_HOME=$(GRADE_LAYOUT_WORK) OPENROAD_EXE=$(LAYOUT_EXE) SYNTH_NETLIST_FILES=$(GRADE_SYNTH_DIR)/pbuf.v \
+  -o $(GRADE_LAYOUT_WORK)/results/asap7/pbuf/base/1_2_yosys.v -o $(GRADE_LAYOUT_WORK)/results/asap7/pbuf/base/1_2_yosys.sdc run
+GRADE_REPORT_DB ?= 3_place.odb
+GRADE_REPORT_DIR ?= $(GRADE_DIR)/place_report
+GRADE_REPORT_PROPAGATED ?= 0
+
+.PHONY: grade-place-report
+
+grade-place-report: grade-source
+	$(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/place_report.tcl) RUN_LOG_NAME_STEM=report_$(basename $(GRADE_REPORT_DB)) \
+	  REPORT_DB=$(GRADE_REPORT_DB) REPORT_SDC=$(abspath $(GRADE_SRC)/constraints/func.sdc) REPORT_OUT=$(abspath $(GRADE_REPORT_DIR)) \
+	  REPORT_PROPAGATED=$(GRADE_REPORT_PROPAGATED) > /dev/null
+	python3 scripts/place_report.py $(GRADE_REPORT_DIR) --sdc $(GRADE_SRC)/constraints/func.sdc | tee $(GRADE_REPORT_DIR).txt
+
+# Clock trees on the grade's placement, with the repair after them, and the
+# own checks on the estimated wires (insertion, skew, synchronizers, SLVT)
+.PHONY: grade-cts
+
+grade-cts: grade-place
+	$(GRADE_LAYOUT) flow-cts
