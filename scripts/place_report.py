@@ -132,6 +132,20 @@ def main():
             slack = value(gate_block, "slack (")
             print(f"{gate:<42} {lead:>6.1f} {own:>6.1f} {budget - lead:>7.1f} {ready:>7.1f} {setup:>7.1f} {slack:>+7.1f}")
 
+    hold_file = os.path.join(folder, "hold.txt")
+    if os.path.exists(hold_file):
+        rows = []
+        for block in paths(read(folder, "hold.txt")):
+            start = re.search(r"Startpoint: (\S+)", block).group(1)
+            end = re.search(r"Endpoint: (\S+)", block).group(1)
+            corner = re.search(r"Corner: (\S+)", block)
+            rows.append((value(block, "slack ("), corner.group(1) if corner else "-", start, end))
+        if not rows:
+            sys.exit("place_report: no path in hold.txt")
+        print("\nWorst hold ends (ps)")
+        for slack, corner, start, end in sorted(rows)[:8]:
+            print(f"{slack:>+7.1f} {corner:<6} {start} -> {end}")
+
     print("\nTen worst register-to-register paths (ps)")
     rows = []
     for block in paths(read(folder, "reg_to_reg.txt")):

@@ -37,19 +37,31 @@ for { set slice 0 } { $slice < 4 } { incr slice } {
 # Where the port's data registers sit behind clock gates, the gates' clock
 # lead: the capture clock at each gate's enable and at the first data
 # register behind it
+set port_gates {}
 if { [env_var_equals REPORT_PROPAGATED 1] } {
-  sta::redirect_file_begin $out/lead.txt
   for { set slice 0 } { $slice < 4 } { incr slice } {
     for { set gate 0 } { $gate < 4 } { incr gate } {
       set enable [get_pins -quiet "u_slice\\\[$slice\\\].u_unit.g_port\\\[$gate\\\].u_gate.u_icg/ENA"]
-      if { [llength $enable] == 0 } {
-        continue
+      if { [llength $enable] > 0 } {
+        lappend port_gates $slice $gate $enable
       }
-      set bit [expr { $gate * 64 }]
-      report_checks -path_delay max -to $enable -digits 1
-      report_checks -path_delay max -to [get_pins "u_slice\\\[$slice\\\].u_unit.ch_data\\\[$bit\\\]\$_DFF_P_/D"] -digits 1
     }
   }
+}
+if { [llength $port_gates] > 0 } {
+  sta::redirect_file_begin $out/lead.txt
+  foreach { slice gate enable } $port_gates {
+    set bit [expr { $gate * 64 }]
+    report_checks -path_delay max -to $enable -digits 1
+    report_checks -path_delay max -to [get_pins "u_slice\\\[$slice\\\].u_unit.ch_data\\\[$bit\\\]\$_DFF_P_/D"] -digits 1
+  }
+  sta::redirect_file_end
+}
+
+# Hold, once the tree is built and repaired
+if { [env_var_equals REPORT_PROPAGATED 1] } {
+  sta::redirect_file_begin $out/hold.txt
+  report_checks -path_delay min -group_path_count 8 -endpoint_path_count 1 -digits 1
   sta::redirect_file_end
 }
 
