@@ -17,6 +17,7 @@ include tools/eco.mk
 include scripts/eco_1_2.mk
 include tools/eco_1_2.mk
 include scripts/grade_1200.mk
+include tools/grade_1200.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
