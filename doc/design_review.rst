@@ -220,6 +220,69 @@ no antenna rules. The slack of the lengthened loss path could not be worked
 out from the plan and the sources, so it was not checked and is left to the
 whole-design timing of the 1.2 run.
 
+Review of the release 2.0 plan
+------------------------------
+
+The plan's release 2.0 section (1.2 GHz speed grade) was reviewed in the same
+way before its work started, with the grade's locked limits and bench and the
+released sources and run records. Four serious and four minor faults were
+shown, and the plan and the grade's limits were changed for each. The IDs S1
+to S8 are this section's own; the second review's S rows are other findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The grade cannot pass with the release 1.2 bench. Sign-off runs every bench run at the period of the design description's first clock, and at 833.333 ps the workload measures 2.55974 / 0.833333 = 3.0717 core cycles per cell against an expectation fixed at 2.7197 +- 0.004, so bench, gate simulation and mutants fail. Run at 941.176 ps instead, the power check, which runs the workload at the constraints' period within 1%, fails, and the drop with it.
+     - serious
+     - The grade's goal is at most 3.07 core cycles per cell. One grade patch of the bench derives the expectation from the run's periods and changes nothing else; it is locked once written. The grade's bench runs at 833.333 ps (specification, Release 2.0, Throughput).
+     - Every run of the grade's bench at 833.333 ps and at 941.176 ps, and the patch with the expectation left at 2.7197 failing the workload at 833.333 ps (run 022); ``signoff run signoff/pbuf_1200.toml --only lock,design,bench,coverage,mutants`` (run 022). The sign-off's ``power`` and ``goals`` on the grade come with its first whole sign-off, not yet run.
+   * - S2
+     - The planned port change is the release 1.0 RTL already: the slice forms every next state from registers, so ``chS_ready`` only selects, but at 262 pins, and that leg measured 250 ps (run 013) and 283 ps (run 010) against 196 ps. A fourth queue beat adds about 650 um2 to the output strip and buys nothing.
+     - serious
+     - The port's data registers go behind clock gates enabled by ``chS_ready`` OR NOT valid, loading a next beat formed from registers alone, so live ready reaches about a dozen pins; the queue keeps three beats; the path is budgeted before placement (specification, Release 2.0, Channel port at 196 ps).
+     - The ready path of the release 1.2 RTL at the grade's first placement and clock trees (run 022), and of the clock-gated port tried in a scratch copy (run 023). The bench's ``test=random_ready`` and ``test=stall`` on the changed RTL and netlists come with its RTL patch, not yet landed.
+   * - S3
+     - The drop-in's supply pins are not judged: the sign-off's ``[frozen]`` pin comparison skips power and ground terminals, so a grid that moves the M9 straps of the 1.2 abstract still passes, and the chip's bumps would miss them.
+     - serious
+     - A check of the project's own compares the grade's LEF supply shapes with release 1.2's, and the drop-in is claimed on it and on ``[frozen]`` (ports, pins, pin order, outline).
+     - That check on the grade's LEF, and seen to fail on a LEF with one strap moved. Not yet written: the grade has no routed layout yet.
+   * - S4
+     - The lock does not reach the bench that the grade's sign-off runs. That bench is in the grade's build copy, named by the copy's design description, and the lock compares only committed files, so a grade patch that edits the copy's bench or drops a run passes the lock.
+     - serious
+     - A make step in CI fails unless the copy's bench and data, and the list of runs in its design description, are exactly the locked files with the grade's bench patch and the runs of release 1.2.
+     - ``make grade-bench-check`` in CI, and ``make grade-bench-check-bad``, which sees it fail on a copy without the ``test=stall`` run (run 022).
+   * - S5
+     - The grade's limits kept the macro power of 1.0625 GHz, which at 1.2 GHz is easier than the requirement.
+     - minor
+     - The grade's locked limits scale the macro power by 1.2 / 1.0625 (5.65, 1.69 and 1.13 mW).
+     - The sign-off's ``power`` and ``ir`` on the grade, with its first whole sign-off.
+   * - S6
+     - The plan claimed 5 ps of hold at sign-off from a 3.6 ps extraction gap, but the 1.2 ECO stage saw 5.3 and 5.9 ps, and the grade uses the flow, not that stage.
+     - minor
+     - The repair margin is set from the gap measured on the grade's own first routed layout (specification, Release 2.0, Implementation rules).
+     - The record of that layout, with stage and sign-off hold on the worst paths; not yet routed.
+   * - S7
+     - A core tree of 300 ps had no basis: every tree of run 013 estimated at least 314.5 ps.
+     - minor
+     - The tree is kept no longer than release 1.2's 324.1 ps.
+     - The own checks' insertion and skew on the grade: 337.2 ps estimated at the first clock-tree stage, where release 1.0 estimated 336.9 ps and routed to 324.1 ps (run 022); the routed figure comes with the grade's layout.
+   * - S8
+     - The release 1.0 section allowed two flight registers and the grade's three, which with cycles 0 to 7 makes 11; no test measures the latency, and a register inside the queue table's read and write-back loop would break the next read seeing the write.
+     - minor
+     - Two at most, never inside that loop, and a test of the latency where one is added (specification, Pipeline and Release 2.0).
+     - That test, where the grade adds a flight register. The first placement adds none (run 022).
+
+The review also found sound the arithmetic of the budget table, the locked
+periods, uncertainties and port budgets, and the three-beat queue under ready
+toggling.
+
 Mutants
 -------
 

@@ -129,7 +129,10 @@ Pipeline
 
 A cell passes these stages, counted from the cycle in which the lane buffers
 are read (cycle 0). The limit from buffer read to the second half written in
-its slice memory is 10 cycles, so up to three flight registers can be added.
+its slice memory is 10 cycles. Up to two flight registers may be added where
+placement needs them, never inside the queue table's read and write-back loop
+(cycles 3 and 4), which must let the next read see the write; where one is
+added, a test measures the latency. No release so far adds one.
 
 ===== ==================================================================
 Cycle Stage
@@ -567,3 +570,137 @@ every value from 1 to 4 meets line rate, and the value is chosen by cell count
 at trial synthesis. No value reaches the planned 52,000 placed cells, and four
 entries come nearest (about 40,600 placed cells and 5,800 taps), so
 ``STAGE_ENTRIES`` is 4.
+
+Release 2.0: 1.2 GHz speed grade
+--------------------------------
+
+Release 2.0 is a faster speed grade of release 1.2: ``core_clk`` at 1.2 GHz
+(833.333 ps), everything else as in release 1.2. Its function is exactly
+release 1.2's, and it is a drop-in for the 1.0625 GHz grade: outline (die
+159.68 x 237.33 um), ports, pins, pin order and supply pins are those of the
+routed release 1.2 layout. The lane, ``hclk`` and scan clocks, the port budgets
+in nanoseconds and every other target of this specification stay as they are.
+The 612 ps and 425 ps outside the east and north ports are wire and register
+delays in the chip, so they do not scale with the period. The grade is built
+anew from synthesis, with the spare groups placed by the flow.
+
+Budgets
+~~~~~~~
+
+========================================== ================ ================
+Item                                       1.0625 GHz       1.2 GHz
+========================================== ================ ================
+Core period                                941.176 ps       833.333 ps
+Setup uncertainty (3% of the period)       28.2 ps          25.0 ps
+Channel ports, inside the block            301 ps           196 ps
+(period - 612 - uncertainty)
+Fill outputs, inside the block             488 ps           383 ps
+(period - 425 - uncertainty)
+Register to register                       913 ps           808 ps
+Synchronizer first-stage slack             470 ps           417 ps
+(half the period)
+Macro power at full access rate            5, 1.5, 1 mW     5.65, 1.69,
+(256x256, 64x64, queue table)                               1.13 mW
+Gray bus delay and spread                  700, 250 ps      unchanged
+Clock insertion and skew                   350, 80 ps       unchanged
+Core tree insertion, planned               --               324 ps or less
+SLVT share (limit 28%), planned            --               20% or less
+========================================== ================ ================
+
+The macro power is scaled by 1.2 / 1.0625 from the 1.0625 GHz figures.
+
+Throughput
+~~~~~~~~~~
+
+At the fastest lane clock one lane word lasts 2559.7 ps, so the block must
+take one cell every 2559.7 / 833.333 = 3.0717 core cycles, or 0.326 cells a
+cycle. The dispatcher and each slice take 0.5 cells a cycle, which leaves 53%
+of margin over line rate. The bench prints the figure to two decimals, the
+precision of this requirement, with the unrounded value beside it; the
+grade's goal is at most 3.07, which the printed 3.07 meets and the unrounded
+3.0717 exceeds by 0.0017.
+
+The grade's bench runs every run at 833.333 ps, so that the crossings,
+resets and interrupt bounds meet the grade's clock ratios (3.07 core cycles a
+lane word, 2.4 an ``hclk`` cycle), and the power check sees the workload at
+the signed-off period. It is the locked release 1.2 bench with one patch of
+the grade (``grade_1200/3_bench.patch``), which changes only what depends on
+the ratio of the clocks:
+
+- The workload's throughput expectation, fixed at 2.7197 cycles in release
+  1.2, is the fastest lane period of the run over its core period, rounded to
+  four places: 2.7197 at 941.176 ps and 3.0717 at 833.333 ps. The tolerance
+  of 0.004 cycles stays.
+- The step of ``test=lane_reset`` that moves a lane reset across the write
+  clearing ``RX_ENABLE`` waits for an ``hclk`` edge at which the next core
+  edge comes 0.45 to 0.6 ns after the address phase, so that each step moves
+  the loss by one core cycle. The window is now 0.478 to 0.6375 core periods,
+  the same 0.45 to 0.6 ns at 941.176 ps. At 833.333 ps ``hclk`` meets
+  ``core_clk`` at only five phases 0.17 ns apart, and the window fixed in
+  nanoseconds held one of them, on its lower bound.
+- The comment of the read left open at a core reset gives its timing in
+  nanoseconds (3.0 to 3.9 ns after the request), which is more than three core
+  cycles at either period; the bound it explains is unchanged.
+
+No run is removed or shortened and no bound is loosened. Every other bound of
+the bench is in the cycles of the clock it concerns, or in nanoseconds of
+``hclk`` and the lane clocks, which the grade does not change. A make step in
+CI (``make grade-bench-check``) fails unless the bench and data in the grade's
+build copy, and the list of runs in its design description, are exactly the
+locked files with this patch and the runs of release 1.2.
+
+Channel port at 196 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the slice forms every next state of its port from registers,
+so ``chS_ready`` only selects between hold and load, but at 262 select pins:
+the 256 data registers, the tag and valid, the queue's indices and count, and
+the transfer register. For the grade the port's data registers sit behind
+clock gates of the project's wrapper, one for each 64 registers, whose
+enable is ``chS_ready`` OR NOT ``chS_valid``, and load the next beat, which
+is formed from registers alone. Live ``chS_ready`` then reaches about a dozen
+pins: the four enables and the tag, valid, index, count and transfer
+registers. The tag stays on its multiplexer, since its reset must clear it at
+the first reset edge even while a beat is held. The queue keeps three beats
+(the port register and two queue entries), and a beat is held exactly while
+``chS_valid`` is high and ``chS_ready`` is low.
+
+A slice that drains one beat a cycle (A, B, C, D, E), with ``chS_ready`` high,
+low, high and high from the cycle in which the port shows A:
+
+===== ========= ========== ============ ============ ===================
+Cycle chS_ready Port shows Arriving     Gate enable  After the edge
+===== ========= ========== ============ ============ ===================
+1     1         A          B            1            A taken; port B
+2     0         B          C            0            B held; C queued
+3     1         B          D            1            B taken; port C, D
+                                                     queued
+4     1         C          E            1            C taken; port D, E
+                                                     queued
+===== ========= ========== ============ ============ ===================
+
+No beat is lost, shown twice or overwritten, and the queue never holds more
+than one beat here; two low cycles in a row fill it, and the slice then stops
+its reads. Nothing seen at the port changes, so the Interface page stands as
+it is. The change is made in the grade's RTL patch and judged by the bench's
+``test=random_ready`` and ``test=stall`` runs on the RTL and netlists.
+
+Implementation rules
+~~~~~~~~~~~~~~~~~~~~
+
+- Vt: LVT, with SLVT only on paths that need it, planned at 20% or less of
+  the instances against the limit of 28%, because leakage adds to the drop and
+  the power.
+- Core tree: no longer than release 1.2's (324.1 ps at sign-off), since OCV
+  grows with the uncommon part of the clock path.
+- Hold: the repair margin is set from the gap between the flow's extraction
+  and sign-off's, measured on the grade's own first routed layout, so that
+  sign-off keeps at least 5 ps of hold. The thinnest margin of release 1.1,
+  shift-mode hold at FF from the AHB request page (+1.8 ps), is planned for by
+  that margin rather than repaired at the end.
+- Flight registers: at most two on a cell's path, never inside the queue
+  table's read and write-back loop, each with a test that measures the
+  latency (Pipeline).
+- Spare cells: the release 1.1 groups (Physical plan, Spare cells), placed
+  by the flow after global placement on the same staggered grid, with more
+  groups until every logic cell is within 15 um of one.

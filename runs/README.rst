@@ -73,6 +73,14 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
 021   release 1.2 at 19da34c   release sign-off +43.9     0         +1.8   57 edges 0     48,760       7,875
       (release), SIGNOFF
       PASS with --release
+022   1.2 GHz grade: the      clock tree       +11.8     0         -20.0  --       --    47,880       7,997
+      release 1.2 RTL at       (estimated
+      833.333 ps, first        wires)
+      placement and trees;
+      grade bench patch
+023   1.2 GHz grade, scratch   clock tree       -6.5      -21.2     -20.5  --       --    49,413       7,992
+      copy: clock-gated        (estimated
+      channel port (trial)     wires)
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are
@@ -91,3 +99,9 @@ violation. ``runs/signoff.csv`` is the sign-off's record of run 020, for
 three configurations: ``pbuf`` (release 1.0, equal to run 014's),
 ``pbuf_eco`` (release 1.1, equal to run 016's) and ``pbuf_eco_1_2`` (release
 1.2). Rows 016 and 017 give release 1.1, and rows 018 to 021 release 1.2.
+
+Rows 022 and 023 are the 1.2 GHz grade (833.333 ps), at its first clock-tree
+stage: setup at SS and hold at SS and FF on wires estimated from the
+placement, with propagated clocks, as in run 007, from ``make
+grade-place-report`` and the flow's repair after the trees. Run 023 is a
+scratch copy with a trial RTL patch that is not in the repository.

@@ -7,6 +7,7 @@ cell, stamps the cell with a per-queue sequence number and epoch, and buffers
 it in one of four slice memories that drain over 256-bit valid/ready ports to
 HBM pseudo-channel controllers. It is one flat level, `pbuf`, in ASAP7 at
 1.0625 GHz, with 13 SRAM macros, signed off in two modes, `func` and `shift`.
+A 1.2 GHz speed grade of the same block, release 2.0, is in progress.
 
 <img src="doc/images/pbuf_routed.png" alt="Routed layout of pbuf" width="260">
 
@@ -36,6 +37,10 @@ from 1.1 on). The pending list
 the four-state reset check, the pin orders and the exceptions page of each
 release. The figures below are release 1.0's; those of 1.1 and 1.2 stand
 beside them under their releases.
+
+Release 2.0, the 1.2 GHz grade, is **open**: its bench, specification and a
+first placement are done (runs 022 and 023), and its RTL change, layout,
+closure and sign-off are still to come; see Release 2.0 below.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -233,6 +238,53 @@ Open in release 1.2, besides what stays open from 1.0 and 1.1:
 - The 1.2 database is read back from its DEF, so its abstract lists the
   supply pins first; its pins and obstructions are those of 1.1.
 
+## Release 2.0: 1.2 GHz speed grade (in progress)
+
+Release 2.0 runs `core_clk` at 833.333 ps with exactly the function, outline,
+ports, pins, pin order and supply pins of release 1.2 (specification,
+Release 2.0). Its sources are the release 1.2 copy with the patches in
+`grade_1200/`, in `build/grade_1200`, and its sign-off configuration is
+`signoff/pbuf_1200.toml` on the locked limits of the grade.
+
+Done, with the sources of commit `e45acea` (runs 022 and 023):
+
+- The grade's bench patch (`grade_1200/3_bench.patch`) derives the throughput
+  expectation and the lane-reset step's phase window from the run's periods
+  and changes nothing else. All twelve runs pass at 833.333 ps and at
+  941.176 ps, and the workload fails at 833.333 ps with the expectation left
+  at 2.7197 (run 022). `make grade-bench-check` holds the copy's bench, data
+  and runs to the locked files and this patch, and is seen to fail on a copy
+  without the stall run (`make grade-bench-check-bad`).
+- `signoff run signoff/pbuf_1200.toml --only lock,design,bench,coverage,mutants`
+  passes on the release 1.2 RTL at 833.333 ps: bench 25 of 25, lines 100%,
+  branches 97.9%, mutants 27 of 30 and 18 of 20 in control logic, the same
+  survivors as release 1.2 (run 022). CI runs the lock, design and bench of
+  it; `make signoff` runs all five.
+- A first placement of the release 1.2 RTL at 833.333 ps on the 1.2
+  floorplan, with its trees (run 022), and a trial of the clock-gated channel
+  port in a scratch copy (run 023).
+
+| Item | Budget at 1.2 GHz | Measured | Run |
+| --- | --- | --- | --- |
+| Throughput | at most 3.07 core cycles per cell | 3.0717 (printed 3.07), no cell dropped | 022, bench `test=workload` at 833.333 ps |
+| Ready path inside the block | 196.3 ps | 181 to 184 ps after the trees, estimated wires (+11.9 ps) | 022 |
+| Register to register, SS | no negative slack | -131.1 ps placed; +11.8 ps after the trees, TNS 0 | 022 |
+| Hold after the trees | no negative slack | -20.0 ps, ready inputs to the port registers | 022 |
+| Fill outputs inside the block | 383.3 ps | 248 ps after the trees | 022 |
+| Synchronizer first stages | 416.7 ps of slack or more | 534.3 ps | 022 |
+| SLVT share | 20% planned, 28% allowed | 4.6% after the trees | 022 |
+| Core tree insertion | 324.1 ps or less | 337.2 ps estimated (1.0: 336.9 estimated, 324.1 routed) | 022 |
+| Clock-gated port, ready to gate enable | 196.3 ps less the gate's clock lead | -6.5 to +13.4 ps (lead 93 to 97 ps) | 023 |
+
+These are figures of the flow's own timing on estimated wires, not of
+sign-off. Open in release 2.0: the RTL change of the channel port (the trial
+did worse than release 1.2's port at this stage, so the routed layout decides
+it), the layout to GDS with the spare groups, the supply-pin check of the
+drop-in, the own checks on the routed grade, the hold margin from the grade's
+first routed layout, the whole sign-off, and the views. The grade's bench
+meets `hclk` at only five phases of `core_clk` (eight at 1.0625 GHz), since
+it starts both clocks at fixed times.
+
 ## RTL freeze
 
 The RTL is frozen at commit `1fb003e`, with `STAGE_ENTRIES` = 4. The outline
@@ -283,7 +335,10 @@ through detailed placement with the placement and floorplan checks, the scan
 flush and the equivalence of the placed netlist with the RTL, and the early
 sign-off of the placed design. For releases 1.1 and 1.2 it runs each
 patched copy's model and script tests and its exceptions check, its bench
-through `signoff`, and the early sign-off of its synthesized netlist.
+through `signoff`, and the early sign-off of its synthesized netlist. For the
+1.2 GHz grade it runs the bench-copy check and its failing case, and the
+grade's lock, design and bench through `signoff` at 833.333 ps; the grade's
+coverage and mutants run in `make signoff`, which keeps CI near 20 minutes.
 
 `make signoff` rebuilds everything to GDS, runs the project's own checks
 (clock insertion and skew, Gray buses and synchronizers with the per-bus
@@ -297,7 +352,9 @@ sign-off, and then the release 1.2 ECO on the 1.1 layout with its checks
 list of changes), views and sign-off. The 1.0 and 1.1 sign-offs run beside
 the next release's build at 7 threads each, and the 1.2 sign-off starts when
 the 1.1 one has ended, so that no two write the record at once, and runs at
-14. It runs outside CI and took 105 minutes in run 020.
+14. Last, it runs the 1.2 GHz grade's lock, design, bench, coverage and
+mutants at 833.333 ps. It runs outside CI and took 105 minutes in run 020,
+before the grade's step was added.
 `make handoff` writes the hand-off views (GDS, DEF, database, LEF, Liberty at
 SS and FF, netlists, SPEF, standalone SDC of both modes) into `build/handoff`;
 the text views are committed in `views/` and the large ones are checked
@@ -317,6 +374,7 @@ the `rumur` package).
 | `flow/`, `scripts/` | layout settings and scripts, the release 1.1 ECO stage and its patch logic (`flow/eco/`), the release 1.2 metal-only stage (`flow/eco_1_2/`), the hand-off scripts, the floorplan check, the own timing checks and report writers |
 | `views/`, `views_1_1/`, `views_1_2/`, `reports/` | committed hand-off views and pin orders of releases 1.0, 1.1 and 1.2, and the per-bus Gray reports and own checks' reports, each with its generator |
 | `eco/` | the release 1.1 changes, as patches on the released sources, and the release 1.2 changes in `eco/1_2/`, as patches on the 1.1 sources |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.2, the locked limits, the bump source points, the `[frozen]` tables of the ECOs and the pending list |
+| `grade_1200/` | the 1.2 GHz grade's changes, as patches on the release 1.2 sources: constraints, bench, checks and flow settings |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.2 and of the 1.2 GHz grade, the locked limits of both grades, the bump source points, the `[frozen]` tables of the ECOs and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs, a record of each that decided something, and the sign-off record `signoff.csv` |
