@@ -88,16 +88,16 @@ inverters, could not find the source of 574 scan enables.
 Timing at SS, placement and ideal clocks, then after the trees (propagated
 clocks and the repair that follows them), wires estimated:
 
-============ ================== ==================
-Group        Placement          After the trees
-============ ================== ==================
-core_clk     -131.1 (TNS -694.4, +11.8 (TNS 0)
-             11 ends)
-path delay   +193.8             +119.1
-hclk         +557.3             +540.9
-rx_clk_0..7  +1394.6            +1478.7
-asynchronous +642.0             +674.2
-============ ================== ==================
+================ ======================= ==================
+Group            Placement               After the trees
+================ ======================= ==================
+core_clk         -131.1 (TNS -694.4,     +11.8 (TNS 0)
+                 11 ends)
+path delay       +193.8                  +119.1
+hclk             +557.3                  +540.9
+rx_clk_0 to 7    +1394.6                 +1478.7
+asynchronous     +642.0                  +674.2
+================ ======================= ==================
 
 The ready paths, in legs: the port buffer, the buffers and inverters after it,
 the logic to the register, its setup, and the time inside the block as the

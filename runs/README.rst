@@ -73,7 +73,7 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
 021   release 1.2 at 19da34c   release sign-off +43.9     0         +1.8   57 edges 0     48,760       7,875
       (release), SIGNOFF
       PASS with --release
-022   1.2 GHz grade: the      clock tree       +11.8     0         -20.0  --       --    47,880       7,997
+022   1.2 GHz grade: the       clock tree       +11.8     0         -20.0  --       --    47,880       7,997
       release 1.2 RTL at       (estimated
       833.333 ps, first        wires)
       placement and trees;
