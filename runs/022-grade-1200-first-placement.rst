@@ -217,6 +217,20 @@ What the figures call for
   clock-gated port tried in run 023 does not do better; the routed layout
   decides whether the port change is needed.
 
+Releases 1.0 to 1.2 and CI
+--------------------------
+
+The grade's changes touch the released sources only through the make
+function that now makes the patched copies and through the 1.1 checks patch,
+which lost its pytest cache. A clean clone of ``e1f18fa`` rebuilt releases
+1.0, 1.1 and 1.2 with their own checks and views (``make build-1-2``, 24.5
+minutes at 8 threads), and ``make handoff-check`` passed for all three
+against ``views``, ``views_1_1`` and ``views_1_2``; the 1.2 layout's
+checksums are run 020's (database ``ca4bf6f``, DEF ``8a6b5a5``, GDS
+``9faef64``). ``.ci/run`` in another clean clone of ``e1f18fa``, with an
+empty HOME and beside that rebuild, printed ``ci: 19 passed, 0 failed`` in 20
+minutes 27 seconds.
+
 Not done in this run
 --------------------
 

@@ -263,6 +263,9 @@ Done, with the sources of commit `e45acea` (runs 022 and 023):
 - A first placement of the release 1.2 RTL at 833.333 ps on the 1.2
   floorplan, with its trees (run 022), and a trial of the clock-gated channel
   port in a scratch copy (run 023).
+- Releases 1.0, 1.1 and 1.2 still build with their checksums: a clean clone
+  of `e1f18fa` rebuilt all three, and `make handoff-check` passed for each
+  (run 022). CI took 20 minutes 27 seconds there with the grade's steps.
 
 | Item | Budget at 1.2 GHz | Measured | Run |
 | --- | --- | --- | --- |
