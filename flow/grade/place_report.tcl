@@ -1,7 +1,9 @@
 # Timing of a placed database at the slow corner, with wires estimated from
-# the placement and ideal clocks, or propagated ones once the tree is built: every setup end by path group, the worst path from each
-# channel's ready input, the ten worst register-to-register paths, the fill
-# outputs and the paths from the synchronizer first stages
+# the placement, and ideal clocks or, once the tree is built, propagated ones:
+# every setup end by path group, the worst path from each channel's ready
+# input, the clock gates' lead and the worst hold ends after the tree, the
+# ten worst register-to-register paths, the fill outputs, the paths from the
+# synchronizer first stages and the cells' threshold flavours
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
