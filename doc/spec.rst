@@ -644,7 +644,11 @@ the ratio of the clocks:
 
 No run is removed or shortened and no bound is loosened. Every other bound of
 the bench is in the cycles of the clock it concerns, or in nanoseconds of
-``hclk`` and the lane clocks, which the grade does not change. A make step in
+``hclk`` and the lane clocks, which the grade does not change. Since the
+bench starts its clocks at fixed times, ``hclk`` meets ``core_clk`` at only
+five phases at 833.333 ps (eight at 941.176 ps), so every control-port and
+interrupt crossing of the grade's bench runs at those five; the patch adds no
+random start, since it changes only what depends on the ratio of the clocks. A make step in
 CI (``make grade-bench-check``) fails unless the bench and data in the grade's
 build copy, and the list of runs in its design description, are exactly the
 locked files with this patch and the runs of release 1.2.
