@@ -3,7 +3,8 @@
 
 GRADE_DIR := build/grade_1200
 GRADE_SRC := $(GRADE_DIR)/src
-GRADE_PATCHES := $(sort $(wildcard grade_1200/*.patch))
+# The grade's patches, those of the layout make include last
+GRADE_PATCHES := $(sort $(wildcard grade_1200/*.patch)) $(sort $(wildcard tools/grade_1200/*.patch))
 GRADE_ALL_PATCHES = $(ECO_PATCHES) $(ECO12_PATCHES) $(GRADE_PATCHES)
 GRADE_COPY = $(MAKE) --no-print-directory -C $(GRADE_SRC)
 GRADE_CONFIG := signoff/pbuf_1200.toml
