@@ -244,7 +244,7 @@ to S8 are this section's own; the second review's S rows are other findings.
      - The grade's goal is at most 3.07 core cycles per cell. One grade patch of the bench derives the expectation from the run's periods and changes nothing else; it is locked once written. The grade's bench runs at 833.333 ps (specification, Release 2.0, Throughput).
      - Every run of the grade's bench at 833.333 ps and at 941.176 ps, and the patch with the expectation left at 2.7197 failing the workload at 833.333 ps (run 022); ``signoff run signoff/pbuf_1200.toml --only lock,design,bench,coverage,mutants`` (run 022). The sign-off's ``power`` and ``goals`` on the grade come with its first whole sign-off, not yet run.
    * - S2
-     - The planned port change is the release 1.0 RTL already: the slice forms every next state from registers, so ``chS_ready`` only selects, but at 262 pins, and that leg measured 250 ps (run 013) and 283 ps (run 010) against 196 ps. A fourth queue beat adds about 650 um2 to the output strip and buys nothing.
+     - The planned port change is the release 1.0 RTL already: the slice forms every next state from registers, so ``chS_ready`` only selects, but at 263 pins (256 data registers, tag, valid, two indices, two count bits and the transfer register), and that leg measured 250 ps (run 013) and 283 ps (run 010) against 196 ps. A fourth queue beat adds about 650 um2 to the output strip and buys nothing.
      - serious
      - The port's data registers go behind clock gates enabled by ``chS_ready`` OR NOT valid, loading a next beat formed from registers alone, so live ready reaches about a dozen pins; the queue keeps three beats; the path is budgeted before placement (specification, Release 2.0, Channel port at 196 ps).
      - The ready path of the release 1.2 RTL at the grade's first placement and clock trees (run 022), and of the clock-gated port tried in a scratch copy (run 023). The bench's ``test=random_ready`` and ``test=stall`` on the changed RTL and netlists come with its RTL patch, not yet landed.

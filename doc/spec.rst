@@ -657,7 +657,7 @@ Channel port at 196 ps
 ~~~~~~~~~~~~~~~~~~~~~~
 
 In release 1.2 the slice forms every next state of its port from registers,
-so ``chS_ready`` only selects between hold and load, but at 262 select pins:
+so ``chS_ready`` only selects between hold and load, but at 263 select pins:
 the 256 data registers, the tag and valid, the queue's indices and count, and
 the transfer register. For the grade the port's data registers sit behind
 clock gates of the project's wrapper, one for each 64 registers, whose

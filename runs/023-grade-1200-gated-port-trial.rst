@@ -12,11 +12,11 @@ repaired exactly as in run 022 (``make grade-cts`` with ``GRADE_DIR`` and
 The trial RTL
 -------------
 
-Each channel's 256 data registers sit behind four clock gates of the
-project's wrapper, 64 registers each, enabled by ``chS_ready`` OR NOT
-``chS_valid`` and loading the next beat, formed from registers alone. The tag
-stays on its multiplexer, so that its reset clears it at the first reset edge
-while a beat is held. Live ``chS_ready`` reaches eleven pins a slice: four
+Each channel's 256 data registers sit behind four clock gates of the project's
+wrapper, 64 registers each, enabled by ``chS_ready`` OR NOT ``chS_valid`` and
+loading the next beat, formed from registers alone. The tag stays on its
+multiplexer, so that its reset clears it at the first reset edge while a beat
+is held. Live ``chS_ready`` reaches eleven pins a slice, against 263: four
 enables, the tag, valid, both queue indices, the two count bits and the
 transfer register. On the RTL the trial passed all twelve runs of the release
 1.2 bench at 941.176 ps, and the eleven other than the workload at 833.333 ps
@@ -26,6 +26,11 @@ slice beside the released one cycle for cycle for 2,664 cycles (random ready
 with ready high, low, high, high among it, and a reset while a beat is held):
 no difference at any output. It found 30 mismatching cycles with the gates
 enabled by ready alone, and one, at the reset, with the tag behind the gates.
+The bench catches the first variant (``test=random_ready``, ``test=stall`` and
+both ``test=core_reset`` runs fail) but not the second: no run checks
+``chS_tag`` at a reset edge while a beat is held, so a mutant there would
+survive. The bench is locked from the grade's bench patch on, so the check
+belongs with the RTL patch, as a test of its own.
 
 Synthesis gave 33,997 cells, 1,812 fewer than the release 1.2 RTL (the 1,024
 hold multiplexers go), with 40 clock gates; placement 39,544 cells without
