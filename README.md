@@ -265,7 +265,9 @@ Done, with the sources of commit `e45acea` (runs 022 and 023):
   port in a scratch copy (run 023).
 - Releases 1.0, 1.1 and 1.2 still build with their checksums: a clean clone
   of `e1f18fa` rebuilt all three, and `make handoff-check` passed for each
-  (run 022). CI took 20 minutes 27 seconds there with the grade's steps.
+  (run 022). CI with the grade's steps passed in 20 minutes 27 seconds
+  there, beside that rebuild, and in 17 minutes 29 seconds alone at
+  `1bf595a`.
 
 | Item | Budget at 1.2 GHz | Measured | Run |
 | --- | --- | --- | --- |
