@@ -55,6 +55,15 @@ def value(block, label, column=1):
     return float(found.group(column))
 
 
+def path_ends(block):
+    # Slack, startpoint and endpoint of a full path report
+    start = re.search(r"Startpoint: (\S+)", block)
+    end = re.search(r"Endpoint: (\S+)", block)
+    if not start or not end:
+        sys.exit("place_report: a path without its startpoint or endpoint")
+    return value(block, "slack ("), start.group(1), end.group(1)
+
+
 def unit(name):
     parts = name.replace("\\", "").split(".")
     return ".".join(parts[:2]) if len(parts) > 2 else parts[0]
@@ -136,10 +145,9 @@ def main():
     if os.path.exists(hold_file):
         rows = []
         for block in paths(read(folder, "hold.txt")):
-            start = re.search(r"Startpoint: (\S+)", block).group(1)
-            end = re.search(r"Endpoint: (\S+)", block).group(1)
+            slack, start, end = path_ends(block)
             corner = re.search(r"Corner: (\S+)", block)
-            rows.append((value(block, "slack ("), corner.group(1) if corner else "-", start, end))
+            rows.append((slack, corner.group(1) if corner else "-", start, end))
         if not rows:
             sys.exit("place_report: no path in hold.txt")
         print("\nWorst hold ends (ps)")
@@ -149,9 +157,7 @@ def main():
     print("\nTen worst register-to-register paths (ps)")
     rows = []
     for block in paths(read(folder, "reg_to_reg.txt")):
-        start = re.search(r"Startpoint: (\S+)", block).group(1)
-        end = re.search(r"Endpoint: (\S+)", block).group(1)
-        slack = float(re.search(r"^\s+(-?[0-9.]+)\s+slack", block, re.M).group(1))
+        slack, start, end = path_ends(block)
         group = re.search(r"Path Group: (\S+)", block).group(1)
         rows.append((slack, group, start, end))
     rows.sort()
