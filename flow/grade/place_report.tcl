@@ -21,7 +21,10 @@ if { [env_var_equals REPORT_PROPAGATED 1] } {
   read_sdc $::env(REPORT_SDC)
 }
 estimate_parasitics -placement
+# The folder is emptied first, since the summary reads the gate-lead and hold
+# reports wherever they stand
 set out $::env(REPORT_OUT)
+file delete -force $out
 file mkdir $out
 
 report_worst_slack -max
