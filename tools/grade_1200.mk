@@ -17,4 +17,4 @@ grade-place-report: grade-source
 	$(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/place_report.tcl) RUN_LOG_NAME_STEM=report_$(basename $(GRADE_REPORT_DB)) \
 	  REPORT_DB=$(GRADE_REPORT_DB) REPORT_SDC=$(abspath $(GRADE_SRC)/constraints/func.sdc) REPORT_OUT=$(abspath $(GRADE_REPORT_DIR)) \
 	  REPORT_PROPAGATED=$(GRADE_REPORT_PROPAGATED) > /dev/null
-	python3 scripts/place_report.py $(GRADE_REPORT_DIR) --sdc $(GRADE_SRC)/constraints/func.sdc | tee $(GRADE_REPORT_DIR).txt
+	set -o pipefail; python3 scripts/place_report.py $(GRADE_REPORT_DIR) --sdc $(GRADE_SRC)/constraints/func.sdc | tee $(GRADE_REPORT_DIR).txt
