@@ -25,7 +25,7 @@ eco12-layout: eco12-source
 	$(MAKE) --no-print-directory -j 3 eco12-timing
 	$(call gds_merge,$(ECO12_LAYOUT)/pbuf.def,$(ECO12_LAYOUT)/merged.gds,$(ECO12_LAYOUT)/merge.log)
 	python3 scripts/gds_copy.py $(ECO12_LAYOUT)/merged.gds $(ECO12_LAYOUT)/pbuf.gds
-	cd $(ECO12_LAYOUT) && sha256sum pbuf.odb pbuf.def pbuf.gds pbuf.v pbuf.spef changes.txt | tee checksums.txt
+	set -o pipefail; cd $(ECO12_LAYOUT) && sha256sum pbuf.odb pbuf.def pbuf.gds pbuf.v pbuf.spef changes.txt | tee checksums.txt
 
 # Rewire the spares on the 1.1 database and write the edited DEF
 eco12-edit:
@@ -63,7 +63,7 @@ eco12_used = $(shell awk '$$1 == "used" && $$4 == "$(1)" {print $$2}' $(ECO12_LA
 # Both modes at each corner, against the stage's targets
 ECO12_TIMING := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
 eco12-timing: $(addprefix eco12-timing-,$(ECO12_TIMING))
-	@cat $(foreach run,$(ECO12_TIMING),$(ECO12_LAYOUT)/timing_$(run).log) | grep "^ECO timing:" | tee $(ECO12_LAYOUT)/timing.txt
+	@set -o pipefail; cat $(foreach run,$(ECO12_TIMING),$(ECO12_LAYOUT)/timing_$(run).log) | grep "^ECO timing:" | tee $(ECO12_LAYOUT)/timing.txt
 
 eco12-timing-%:
 	@echo "eco12-timing: $*, log in $(ECO12_LAYOUT)/timing_$*.log"
@@ -75,7 +75,7 @@ eco12-timing-%:
 # figures: the difference is the gap that the stage's targets carry
 ECO12_GAP := $(abspath $(ECO12_DIR)/gap)
 eco12-gap: $(addprefix eco12-gap-,$(ECO12_TIMING))
-	@cat $(foreach run,$(ECO12_TIMING),$(ECO12_GAP)/timing_$(run).log) | grep "^ECO timing:" | tee $(ECO12_GAP)/timing.txt
+	@set -o pipefail; cat $(foreach run,$(ECO12_TIMING),$(ECO12_GAP)/timing_$(run).log) | grep "^ECO timing:" | tee $(ECO12_GAP)/timing.txt
 
 eco12-gap-%:
 	@mkdir -p $(ECO12_GAP)
@@ -90,7 +90,7 @@ ECO12_SIGNOFF_CORNER_slow := SS
 ECO12_SIGNOFF_CORNER_typical := TT
 ECO12_SIGNOFF_CORNER_fast := FF
 eco12-compare: $(addprefix eco12-compare-,$(ECO12_TIMING))
-	@cat $(foreach run,$(ECO12_TIMING),$(ECO12_COMPARE)/timing_$(run).log) | grep "^ECO timing:" | tee $(ECO12_COMPARE)/timing.txt
+	@set -o pipefail; cat $(foreach run,$(ECO12_TIMING),$(ECO12_COMPARE)/timing_$(run).log) | grep "^ECO timing:" | tee $(ECO12_COMPARE)/timing.txt
 
 eco12-compare-%:
 	@mkdir -p $(ECO12_COMPARE)
