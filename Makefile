@@ -9,6 +9,7 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/sim_checks.mk
 include tests/checks.mk
+include tests/port_reset.mk
 include scripts/checks.mk
 include tools/handoff.mk
 include scripts/views.mk
@@ -58,7 +59,7 @@ help:
 
 # What CI runs: the bench and mutants beside the layout, then the checks of
 # the placed design
-CI_STEPS := tools-check unit reset-check sequence-wrap exceptions-check function place scan-flush-placed equiv-placed early \
+CI_STEPS := tools-check unit reset-check port-reset port-reset-bad sequence-wrap exceptions-check function place scan-flush-placed equiv-placed early \
   eco-unit eco-function eco-early eco12-unit eco12-function eco12-early grade-bench-check grade-bench-check-bad grade-function
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
