@@ -19,6 +19,7 @@ include scripts/eco_1_2.mk
 include tools/eco_1_2.mk
 include scripts/grade_1200.mk
 include tools/grade_1200.mk
+include scripts/supply_pins.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
