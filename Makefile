@@ -56,14 +56,26 @@ help:
 	@echo "make handoff      hand-off views of the routed design in build/handoff, handoff-check against views/"
 	@echo "make grade-bench-check the 1.2 GHz grade's bench copy against the locked bench and its patch"
 	@echo "make grade-place  synthesis and placement of the 1.2 GHz grade (build/grade_1200)"
+	@echo "make grade-place-check  the same with the placement and floorplan checks, as make place"
+	@echo "make grade-scan-flush-placed, grade-equiv-placed, grade-early  the grade's placed design, as release 1.0's"
+	@echo "make grade-equiv-placed-bad  the grade's equivalence check on a changed netlist, which must fail (outside CI)"
 	@echo "make grade-cts    its clock trees and the own checks on them; make grade-place-report its timing"
 
-# What CI runs: the bench and mutants beside the layout, then the checks of
-# the placed design
-CI_STEPS := tools-check unit reset-check port-reset port-reset-bad sequence-wrap exceptions-check function place scan-flush-placed equiv-placed early \
+# What CI runs. The two placements and their early sign-off runs take the
+# longest, so they are listed first.
+CI_STEPS := tools-check unit place grade-place-check function early grade-early \
+  scan-flush-placed equiv-placed grade-scan-flush-placed grade-equiv-placed \
+  reset-check port-reset port-reset-bad supply-pins-unit supply-pins-bad sequence-wrap exceptions-check \
   eco-unit eco-function eco-early eco12-unit eco12-function eco12-early grade-bench-check grade-bench-check-bad grade-function
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# Run one synthesis at a time in CI, since each takes 8 threads
+ifeq ($(MAKECMDGOALS),ci)
+grade-synth: | synth
+eco-synth: | grade-synth
+eco12-synth: | eco-synth
+endif
 
 # Unit tests of the reference model and of the scan scripts
 unit:
@@ -173,7 +185,7 @@ signoff-1-2: build-1-2 signoff-1-1
 # others are done
 SIGNOFF_THREADS_pbuf_1200_function := 14
 signoff-2-0-function: grade-bench-check
-	$(call signoff_release,$(GRADE_CONFIG) $(GRADE_FUNCTION_ONLY),pbuf_1200_function)
+	$(call signoff_release,$(GRADE_CONFIG) $(GRADE_SIGNOFF_VARS) $(GRADE_FUNCTION_ONLY),pbuf_1200_function)
 
 picture: flow-picture
 

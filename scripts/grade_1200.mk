@@ -8,6 +8,10 @@ GRADE_PATCHES := $(sort $(wildcard grade_1200/*.patch)) $(sort $(wildcard tools/
 GRADE_ALL_PATCHES = $(ECO_PATCHES) $(ECO12_PATCHES) $(GRADE_PATCHES)
 GRADE_COPY = $(MAKE) --no-print-directory -C $(GRADE_SRC)
 GRADE_CONFIG := signoff/pbuf_1200.toml
+# The configuration reads the grade's files from its folder, so a run on
+# another GRADE_DIR names it
+GRADE_SIGNOFF_VARS = -D grade=$(GRADE_DIR)
+GRADE_CI_DIR := build/ci
 
 .PHONY: grade-source
 
@@ -50,7 +54,7 @@ GRADE_FUNCTION_ONLY := --only lock,design,bench,coverage,mutants
 .PHONY: grade-function
 
 grade-function: grade-bench-check
-	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out build/ci/grade_function
+	$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_VARS) --only lock,design,bench -j 4 --out $(GRADE_CI_DIR)/grade_function
 
 # Synthesis and placement of the grade in its copy, with the grade's
 # constraints and flow settings, in its own build folders
@@ -72,3 +76,29 @@ grade-place: grade-synth
 
 grade-cts: grade-place
 	$(GRADE_LAYOUT) flow-cts
+
+# What CI runs of the grade's layout, as it runs them of release 1.0: the
+# copy's placement with the placement and floorplan checks and their failing
+# cases, then on the placed design the scan flush with its failing cases, the
+# equivalence of the scanned netlist with the grade's RTL, and the early
+# sign-off of the DEF
+GRADE_PLACED_DEF = $(GRADE_LAYOUT_WORK)/pbuf_placed.def
+GRADE_PLACED_NETLIST = $(GRADE_LAYOUT_WORK)/pbuf_placed.v
+
+.PHONY: grade-place-check grade-placed-netlist grade-scan-flush-placed grade-equiv-placed grade-early
+
+grade-place-check: grade-synth
+	$(GRADE_LAYOUT) place PBUF_PLACED_DEF=$(GRADE_PLACED_DEF) PBUF_PLACED_DB=$(GRADE_LAYOUT_WORK)/results/asap7/pbuf/base/3_place.odb
+
+grade-placed-netlist: grade-place-check
+	$(GRADE_LAYOUT) $(GRADE_PLACED_NETLIST)
+
+grade-scan-flush-placed: grade-placed-netlist
+	$(GRADE_LAYOUT) scan-flush NETLIST=$(GRADE_PLACED_NETLIST) SIM_CHECKS_DIR=$(abspath $(GRADE_DIR)/sim_checks)
+	$(GRADE_LAYOUT) scan-flush-bad NETLIST=$(GRADE_PLACED_NETLIST) SIM_CHECKS_DIR=$(abspath $(GRADE_DIR)/sim_checks)
+
+grade-equiv-placed: grade-placed-netlist
+	$(GRADE_LAYOUT) equiv EQUIV_NETLIST=$(GRADE_PLACED_NETLIST) EQUIV_SCAN=1 EQUIV_DIR=$(abspath $(GRADE_DIR)/equiv_placed)
+
+grade-early: grade-place-check
+	$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_VARS) --early $(GRADE_PLACED_DEF) -j 4 --out $(GRADE_CI_DIR)/grade_early

@@ -342,8 +342,28 @@ sign-off of the placed design. For releases 1.1 and 1.2 it runs each
 patched copy's model and script tests and its exceptions check, its bench
 through `signoff`, and the early sign-off of its synthesized netlist. For the
 1.2 GHz grade it runs the bench-copy check and its failing case, and the
-grade's lock, design and bench through `signoff` at 833.333 ps; the grade's
-coverage and mutants run in `make signoff`, which keeps CI near 20 minutes.
+grade's lock, design and bench through `signoff` at 833.333 ps. It also
+runs in the grade's copy what it runs of release 1.0: synthesis and layout
+through detailed placement with the placement and floorplan checks, their
+failing cases on the grade's placement, the scan flush of the placed netlist
+with its failing cases, and the equivalence of that netlist with the grade's
+RTL. Then it runs the early sign-off of the grade's placed DEF with
+`signoff/pbuf_1200.toml`. The grade's coverage and mutants run in `make
+signoff`. In `make grade-equiv-placed-bad` the equivalence check must fail
+on the placed netlist with `irq` inverted. It takes about 2 minutes and runs
+outside CI, as release 1.0's equivalence step has no failing case there.
+
+CI (`.ci/run`) runs `make -j 3 ci NUM_CORES=4`, so three steps run at a
+time, with the two placements and their early sign-off runs listed first
+because they take the longest. The placement takes 4 threads there. For the
+grade it gave the same placed DEF, byte for byte, as at 8 threads, in about
+the same time. Every sign-off and simulator step takes 4 threads, so three
+steps take 12 of the machine's 15 cores. A synthesis takes 8 threads for
+about half a minute, and CI runs one at a time, so the peak is 16 threads.
+CI passed in 15 minutes 55 seconds this way, in a clean clone of `c63cd51`
+with the grade's layout steps added, while a layout of the grade ran on the
+same machine. The early sign-off of release 1.0, from 10.6 to 15.8 minutes,
+was the last step to end.
 
 `make signoff` rebuilds everything to GDS, runs the project's own checks
 (clock insertion and skew, Gray buses and synchronizers with the per-bus
