@@ -1,5 +1,5 @@
 # The 1.2 GHz grade: laypnr sessions on the grade's layout, with the
-# settings of its copy
+# settings of its copy, and the failing case of its eqcheck run
 
 # Timing of the grade's placement at SS against its budgets: path groups, the
 # ready paths in legs, the worst register-to-register paths, fill outputs,
@@ -18,3 +18,80 @@ grade-place-report: grade-source
 	  REPORT_DB=$(GRADE_REPORT_DB) REPORT_SDC=$(abspath $(GRADE_SRC)/constraints/func.sdc) REPORT_OUT=$(abspath $(GRADE_REPORT_DIR)) \
 	  REPORT_PROPAGATED=$(GRADE_REPORT_PROPAGATED) > /dev/null
 	set -o pipefail; python3 scripts/place_report.py $(GRADE_REPORT_DIR) --sdc $(GRADE_SRC)/constraints/func.sdc | tee $(GRADE_REPORT_DIR).txt
+
+# The ready paths of every port register, longest at SS and shortest at both
+# corners, with each register's clock lateness over the mean arrival
+GRADE_WINDOW_DB ?= 6_final.odb
+GRADE_WINDOW_SPEF ?= $(GRADE_LAYOUT_WORK)/results/asap7/pbuf/base/6_final.spef
+GRADE_WINDOW_DIR ?= $(GRADE_DIR)/port_window
+
+.PHONY: grade-port-window
+
+grade-port-window: grade-source
+	$(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/port_window.tcl) RUN_LOG_NAME_STEM=window_$(basename $(GRADE_WINDOW_DB)) \
+	  REPORT_DB=$(GRADE_WINDOW_DB) REPORT_SDC=$(abspath $(GRADE_SRC)/constraints/func.sdc) REPORT_OUT=$(abspath $(GRADE_WINDOW_DIR)) \
+	  REPORT_SPEF=$(GRADE_WINDOW_SPEF) > /dev/null
+	set -o pipefail; python3 scripts/port_window.py $(GRADE_WINDOW_DIR) | tee $(GRADE_WINDOW_DIR).txt
+
+# Hold buffers of a grade database by class: scan shift, ports, crossings
+# and functional paths
+GRADE_HOLD_DB ?= 6_final.odb
+
+.PHONY: grade-hold-classes
+
+grade-hold-classes: grade-source
+	set -o pipefail; $(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/hold_classes.tcl) RUN_LOG_NAME_STEM=hold_$(basename $(GRADE_HOLD_DB)) \
+	  REPORT_DB=$(GRADE_HOLD_DB) REPORT_SDC=$(abspath $(GRADE_SRC)/constraints/func.sdc) | grep -E "^Hold (buffers|class|target)" \
+	  | tee $(GRADE_DIR)/hold_classes_$(basename $(GRADE_HOLD_DB)).txt
+
+# Hold slack near the limit as the flow extracts it, for the gap to the
+# sign-off's extraction
+GRADE_GAP_DB ?= 7_eco.odb
+GRADE_GAP_SPEF ?= $(GRADE_LAYOUT_WORK)/results/asap7/pbuf/base/7_eco.spef
+GRADE_GAP_OUT ?= $(GRADE_DIR)/hold_flow.txt
+
+.PHONY: grade-hold-flow
+
+grade-hold-flow: grade-source
+	$(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/hold_gap.tcl) RUN_LOG_NAME_STEM=gap_$(basename $(GRADE_GAP_DB)) \
+	  REPORT_DB=$(GRADE_GAP_DB) REPORT_SDC=$(abspath $(GRADE_SRC)/constraints/func.sdc) \
+	  REPORT_SPEF=$(GRADE_GAP_SPEF) REPORT_OUT=$(abspath $(GRADE_GAP_OUT)) > /dev/null
+	wc -l < $(GRADE_GAP_OUT)
+
+# The equivalence check of the placed grade must fail on its netlist with the
+# interrupt's output buffer made an inverter, and name irq
+GRADE_EQUIV_BAD_DIR = $(GRADE_DIR)/equiv_bad
+
+.PHONY: grade-equiv-placed-bad
+
+grade-equiv-placed-bad: grade-placed-netlist
+	@mkdir -p $(GRADE_EQUIV_BAD_DIR)
+	@python3 -c 'import re, sys; text, count = re.subn(r"\bBUFx2(_ASAP7_75t_\w+ \w+ \(\.A\(\w+\),\s+\.Y\(irq\)\);)", r"INVx2\1", open(sys.argv[1]).read()); \
+	  sys.exit("grade-equiv-placed-bad: no buffer drives irq") if count != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(GRADE_PLACED_NETLIST) $(GRADE_EQUIV_BAD_DIR)/pbuf_irq_inverted.v
+	@echo "grade-equiv-placed-bad: irq inverted in $(GRADE_EQUIV_BAD_DIR)/pbuf_irq_inverted.v, log in $(GRADE_EQUIV_BAD_DIR)/equiv.log"
+	@if $(GRADE_LAYOUT) equiv EQUIV_NETLIST=$(abspath $(GRADE_EQUIV_BAD_DIR)/pbuf_irq_inverted.v) EQUIV_SCAN=1 \
+	  EQUIV_DIR=$(abspath $(GRADE_EQUIV_BAD_DIR)/run) > $(GRADE_EQUIV_BAD_DIR)/equiv.log 2>&1; then \
+	  echo "grade-equiv-placed-bad: eqcheck passed the netlist with irq inverted"; exit 1; \
+	elif grep -q "Found difference for PO: irq " $(GRADE_EQUIV_BAD_DIR)/run/eqcheck.log \
+	  && grep -q "Verdict: NOT-EQUIVALENT" $(GRADE_EQUIV_BAD_DIR)/run/eqcheck.log; then \
+	  echo "grade-equiv-placed-bad: eqcheck found the difference at irq, as it must"; \
+	else \
+	  tail -5 $(GRADE_EQUIV_BAD_DIR)/equiv.log; echo "grade-equiv-placed-bad: the run failed without finding irq"; exit 1; \
+	fi
+
+# The grade's ECO on the routed database, in place of the released one:
+# slew of the test controls, output port buffers and delay cells on the
+# short ready paths, written as 7_eco with its GDS
+GRADE_RESULTS = $(GRADE_LAYOUT_WORK)/results/asap7/pbuf/base
+
+.PHONY: grade-eco
+
+grade-eco: grade-source
+	@test -f $(GRADE_RESULTS)/6_final.odb || { echo "grade-eco: no 6_final.odb, run make grade-final first"; exit 1; }
+	$(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	  PBUF_PORT_BUFFER_TCL=$(abspath $(GRADE_SRC)/flow/port_buffer.tcl) PBUF_ROUTE_TCL=$(abspath $(GRADE_SRC)/flow/route.tcl) > /dev/null \
+	  || { tail -20 $(GRADE_LAYOUT_WORK)/logs/asap7/pbuf/base/7_eco.log; exit 1; }
+	grep -E "^(Window )?ECO|^worst slack|^tns" $(GRADE_LAYOUT_WORK)/logs/asap7/pbuf/base/7_eco.log
+	cp $(GRADE_RESULTS)/6_final.sdc $(GRADE_RESULTS)/7_eco.sdc
+	$(GRADE_LAYOUT) flow-merge MERGE_DEF=7_eco.def MERGE_GDS=7_eco.gds
