@@ -19,6 +19,7 @@ include scripts/eco_1_2.mk
 include tools/eco_1_2.mk
 include scripts/grade_1200.mk
 include tools/grade_1200.mk
+include scripts/grade_1200_layout.mk
 include scripts/supply_pins.mk
 
 SIGNOFF ?= signoff
@@ -47,7 +48,8 @@ help:
 	@echo "make signoff      every stage to GDS, the own checks and the whole sign-off of release 1.0,"
 	@echo "                  then the release 1.1 ECO on that layout and the release 1.2 ECO on 1.1,"
 	@echo "                  each with its own checks and sign-off (outside CI);"
-	@echo "                  and the 1.2 GHz grade's bench, coverage and mutants;"
+	@echo "                  then the 1.2 GHz grade from synthesis to GDS with its views, own checks"
+	@echo "                  and whole sign-off;"
 	@echo "                  SIGNOFF_FLAGS=--record renews runs/signoff.csv"
 	@echo "make eco-layout   the release 1.1 ECO on the routed 1.0 design (build/eco/layout)"
 	@echo "make eco-checks   the own checks of the ECO, run in the patched copy of the sources"
@@ -60,6 +62,10 @@ help:
 	@echo "make grade-scan-flush-placed, grade-equiv-placed, grade-early  the grade's placed design, as release 1.0's"
 	@echo "make grade-equiv-placed-bad  the grade's equivalence check on a changed netlist, which must fail (outside CI)"
 	@echo "make grade-cts    its clock trees and the own checks on them; make grade-place-report its timing"
+	@echo "make grade-final  its routing and finishing; make grade-eco its ECO, written as 7_eco"
+	@echo "make grade-handoff, grade-checks  its views in build/handoff_2_0 and its own checks"
+	@echo "make grade-port-window, grade-hold-classes, grade-hold-gap  its port windows and hold reports"
+	@echo "make grade-picture the routed grade and one channel's port group"
 
 # What CI runs. The two placements and their early sign-off runs take the
 # longest, so they are listed first.
@@ -140,13 +146,13 @@ signoff_release = @mkdir -p build/signoff; echo "signoff: $(1), log in build/sig
   $(SIGNOFF) run $(1) -j $(SIGNOFF_THREADS_$(2)) $(SIGNOFF_FLAGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1; \
   status=$$?; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/$(2).log | sed "s/^/$(2): /"; exit $$status
 
-.PHONY: build-1-0 build-1-1 build-1-2 signoff-1-0 signoff-1-1 signoff-1-2 signoff-2-0-function
+.PHONY: build-1-0 build-1-1 build-1-2 build-2-0 signoff-1-0 signoff-1-1 signoff-1-2 signoff-2-0
 
 signoff:
 	$(MAKE) --no-print-directory needs
 	$(MAKE) --no-print-directory -j 3 signoff-1-0 signoff-1-1 signoff-1-2
-	$(MAKE) --no-print-directory signoff-2-0-function
-	@for name in pbuf pbuf_eco pbuf_eco_1_2 pbuf_1200_function; do tail -1 build/signoff/$$name.log; done
+	$(MAKE) --no-print-directory signoff-2-0
+	@for name in pbuf pbuf_eco pbuf_eco_1_2 pbuf_1200; do tail -1 build/signoff/$$name.log; done
 
 build-1-0:
 	$(MAKE) --no-print-directory place
@@ -180,12 +186,20 @@ signoff-1-1: build-1-1
 signoff-1-2: build-1-2 signoff-1-1
 	$(call signoff_release,$(ECO12_CONFIG),pbuf_eco_1_2)
 
-# Release 2.0, the 1.2 GHz speed grade, is not yet implemented: its bench,
-# coverage and mutants on the release 1.2 RTL at 833.333 ps, once the
+# Release 2.0, the 1.2 GHz speed grade: synthesis and layout anew in its
+# copy, its ECO, views and own checks, then its whole sign-off once the
 # others are done
-SIGNOFF_THREADS_pbuf_1200_function := 14
-signoff-2-0-function: grade-bench-check
-	$(call signoff_release,$(GRADE_CONFIG) $(GRADE_SIGNOFF_VARS) $(GRADE_FUNCTION_ONLY),pbuf_1200_function)
+build-2-0:
+	$(MAKE) --no-print-directory grade-bench-check
+	$(MAKE) --no-print-directory grade-final
+	$(MAKE) --no-print-directory grade-eco
+	$(MAKE) --no-print-directory grade-handoff
+	$(MAKE) --no-print-directory grade-handoff-check
+	$(MAKE) --no-print-directory grade-checks
+
+SIGNOFF_THREADS_pbuf_1200 := 14
+signoff-2-0: build-2-0
+	$(call signoff_release,$(GRADE_CONFIG) $(GRADE_SIGNOFF_VARS),pbuf_1200)
 
 picture: flow-picture
 

@@ -47,10 +47,7 @@ grade-bench-check-bad: grade-source eco12-source
 	  echo "grade-bench-check-bad: the check passed a copy without the stall run"; exit 1; \
 	else grep "bench_copy_check:" $(GRADE_DIR)/bench_check_bad.log | head -3 | sed 's/^/grade-bench-check-bad: failed as it should: /'; fi
 
-# The grade's function on the RTL: lock, design and bench in CI; make
-# signoff adds coverage and mutants (GRADE_FUNCTION_ONLY)
-GRADE_FUNCTION_ONLY := --only lock,design,bench,coverage,mutants
-
+# The grade's function on the RTL in CI: lock, design and bench
 .PHONY: grade-function
 
 grade-function: grade-bench-check

@@ -4,11 +4,14 @@ design = "$grade/design.json"
 
 [vars]
 grade = "build/grade_1200"
+layout = "$grade/flow/results/asap7/pbuf/base"
 
 # Release 2.0, the 1.2 GHz speed grade: the release 1.2 sources with the
 # grade's patches, built anew from synthesis
 [files]
 synth = "$grade/synth/pbuf.v"
+def = "$layout/7_eco.def"
+gds = "$layout/7_eco.gds"
 
 # Modes, from the grade's constraints
 [[mode]]
@@ -105,3 +108,10 @@ reason = "AHB response held stable in core registers from the acknowledge toggle
 what = "unread_input"
 names = ["haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]", "htrans[0]"]
 reason = "the control port decodes address bits 7:0 only, ignores hburst and hprot, and treats IDLE and BUSY alike"
+
+# The grade is a drop-in for release 1.2: outline, ports, pins and pin order
+# stay those of the routed release 1.2 layout that make rebuilds. Supply
+# pins, which this comparison leaves out, have a check of the project's own.
+[frozen]
+start = "build/eco_1_2/layout/pbuf.def"
+keep = ["ports", "pins", "pin_order", "outline"]

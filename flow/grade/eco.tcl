@@ -1,0 +1,390 @@
+# ECO on the routed grade
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(NUM_CORES)
+source $::env(PBUF_PORT_BUFFER_TCL)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Time the routed wires as the flow extracted them, then the constraints, so
+# that port budgets count from the mean arrival on those wires
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(PBUF_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Targets in ps, the sign-off's 5 ps less the least gap by which the
+# sign-off read hold above the flow on the ready paths of the first routed
+# grade; setup keeps its own floor
+set ::hold_target [dict create fast $::env(PBUF_WINDOW_HOLD_FAST) slow $::env(PBUF_WINDOW_HOLD_SLOW)]
+set setup_floor $::env(PBUF_WINDOW_SETUP_FLOOR)
+set delay_cells $::env(PBUF_WINDOW_DELAY_CELLS)
+set rescue_floor $::env(PBUF_WINDOW_RESCUE_FLOOR)
+set swap_limit $::env(PBUF_WINDOW_SWAP_LIMIT)
+report_worst_slack -min
+report_worst_slack -max
+
+proc hold_slack { pin corner } {
+  set paths [find_timing_paths -path_delay min -corner $corner -to $pin]
+  if { [llength $paths] == 0 } {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+proc setup_slack_through { through pin } {
+  set paths [find_timing_paths -path_delay max -corner slow -through $through -to $pin]
+  if { [llength $paths] == 0 } {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+proc setup_slack_to { pin } {
+  set paths [find_timing_paths -path_delay max -corner slow -to $pin]
+  if { [llength $paths] == 0 } {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+proc path_pins { path } {
+  lmap point [get_property $path points] { get_full_name [get_property $point pin] }
+}
+
+# The load pin where the shortest path leaves the longest one, nearest the
+# register: a delay there lengthens the short path alone
+proc split_pin { endpoint corner } {
+  set short [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint] 0]
+  set long [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint] 0]
+  set long_pins [path_pins $long]
+  set candidate ""
+  foreach name [lreverse [path_pins $short]] {
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 0 || [get_property $pin direction] != "input" } {
+      continue
+    }
+    if { [lsearch -exact $long_pins $name] < 0 } {
+      return $name
+    }
+    if { $candidate == "" } {
+      set candidate $name
+    }
+  }
+  return $candidate
+}
+
+# Lock every placed cell, with the fillers taken out
+remove_fillers
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set touched [dict create]
+
+# Slew of the test controls. Their trees are constant under the case
+# analysis, so the flow's repair never saw their slew, while the sign-off
+# checks it. A driver over the limit is sized up, and one that is already
+# the strongest of its kind gets a buffer for the half of its loads farthest
+# from it.
+unset_case_analysis [get_ports {scan_clk scan_en scan_mode}]
+set slew_report $::env(REPORTS_DIR)/7_eco_slew_before.rpt
+report_check_types -max_slew -violators > $slew_report
+set drivers [dict create]
+set file [open $slew_report]
+foreach line [split [read $file] "\n"] {
+  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+close $file
+puts "ECO: [dict size $drivers] drivers of nets over the slew limit"
+set split 0
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set drive 0
+  regexp {x(\d+)f?_ASAP7} $master -> drive
+  set stronger ""
+  foreach size {4 8 11 13 16} {
+    set candidate [regsub {x[0-9p]+(f?_ASAP7)} $master "x$size\\1"]
+    if { $size > $drive && [$db findMaster $candidate] != "NULL" } {
+      set stronger $candidate
+      break
+    }
+  }
+  set output [lindex [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0]
+  set net [$output getNet]
+  dict set touched [$net getName] 1
+  if { $stronger != "" } {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name $stronger
+    $inst setDoNotTouch $held
+    $inst setPlacementStatus PLACED
+    puts "ECO: $name sized from $master to $stronger"
+    continue
+  }
+  lassign [list [expr { ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 }] \
+    [expr { ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2 }]] x y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr { abs([$box xMin] - $x) + abs([$box yMin] - $y) }] $iterm]
+    }
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr { [llength $loads] / 2 - 1 }]]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    set box [[[lindex $entry 1] getInst] getBBox]
+    incr sum_x [$box xMin]
+    incr sum_y [$box yMin]
+  }
+  set count [llength $far]
+  set buffer "eco_slew_$split"
+  insert_buffer -load_pins [lmap entry $far { sta::db_to_sta_pin [lindex $entry 1] }] \
+    -buffer_cell $::env(PBUF_ECO_SPLIT_CELL) \
+    -location [list [ord::dbu_to_microns [expr { $sum_x / $count }]] [ord::dbu_to_microns [expr { $sum_y / $count }]]] \
+    -buffer_name $buffer -net_name ${buffer}_net
+  dict set touched ${buffer}_net 1
+  puts "ECO: $name ($master) keeps [expr { [llength $loads] - $count }] loads, $buffer takes the $count farthest"
+  incr split
+}
+set_case_analysis 0 [get_ports {scan_clk scan_en scan_mode}]
+
+# Buffer every output port whose net also feeds logic. The buffer takes the
+# port alone, and the other loads stay on the driving net.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set logic_pins [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { [llength $logic_pins] == 0 } {
+    continue
+  }
+  place_port_buffer $bterm BUFx4_ASAP7_75t_R
+  set driven [$bterm getNet]
+  set buffer_inst [[$driven getFirstOutput] getInst]
+  set driver_net [[$buffer_inst findITerm A] getNet]
+  foreach iterm $logic_pins {
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+  dict set touched [$driver_net getName] 1
+  dict set touched [$driven getName] 1
+  puts "ECO: port [$bterm getName] buffered by [$buffer_inst getName], [llength $logic_pins] logic loads kept on [$driver_net getName]"
+}
+
+# Collect the hold ends under target at either corner
+set ends [dict create]
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max [dict get $::hold_target $corner]] {
+    dict set ends [get_full_name [get_property $path endpoint]] 1
+  }
+}
+puts "Window ECO: [dict size $ends] hold ends under target"
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 5 -endpoint_path_count 1 \
+      -slack_max [dict get $::hold_target $corner]] {
+    puts [format "Window ECO: %s %.1f ps %s -> %s" $corner [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# Lengthen each end's short path one delay cell at a time, while setup
+# through the same pin keeps its floor. Each cell starts as the fastest
+# kind and is slowed a kind at a time until the end meets its targets.
+proc hold_margin { endpoint } {
+  set worst 0
+  set worst_corner ""
+  foreach corner {fast slow} {
+    set margin [expr { [hold_slack $endpoint $corner] - [dict get $::hold_target $corner] }]
+    if { $margin < $worst } {
+      set worst $margin
+      set worst_corner $corner
+    }
+  }
+  list $worst $worst_corner
+}
+
+set inserted 0
+set missed {}
+foreach endpoint [dict keys $ends] {
+  for { set step 0 } { $step < 6 } { incr step } {
+    lassign [hold_margin $endpoint] worst_margin worst_corner
+    if { $worst_corner == "" } {
+      break
+    }
+    set pin [split_pin $endpoint $worst_corner]
+    if { $pin == "" } {
+      lappend missed "$endpoint: no load pin on its short path"
+      break
+    }
+    set before [setup_slack_through $pin $endpoint]
+    set short_before [expr { min([hold_slack $endpoint fast], [hold_slack $endpoint slow]) }]
+    set sta_pin [get_pins $pin]
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    set box [[$iterm getInst] getBBox]
+
+    # Slow the gate of the pin by its threshold flavour, where it drives one
+    # pin alone and the end is short by little. A flavour step costs about
+    # six times at SS what it gains at FF, and a delay cell about twice, but
+    # the cell is the coarser step.
+    set gate [$iterm getInst]
+    if { [[$gate getMaster] isSequential] } {
+      # At the register's own pin, slow the gate that drives it
+      set driver [[$iterm getNet] getFirstOutput]
+      set gate [expr { $driver == "NULL" ? $gate : [$driver getInst] }]
+    }
+    set gate_output [lindex [lmap term [$gate getITerms] { expr { [$term isOutputSignal] ? $term : [continue] } }] 0]
+    set swapped 0
+    set gate_before [setup_slack_to $endpoint]
+    if { -$worst_margin <= $swap_limit && $gate_output != "" && [$gate_output getNet] != "NULL"
+         && [llength [[$gate_output getNet] getITerms]] == 2 } {
+      foreach { faster slower } {_SL _L _L _R} {
+        set master [[$gate getMaster] getName]
+        if { ![string match "*_ASAP7_75t$faster" $master] } {
+          continue
+        }
+        set candidate [regsub "_ASAP7_75t$faster\$" $master "_ASAP7_75t$slower"]
+        if { [$db findMaster $candidate] == "NULL" || [$gate isDoNotTouch] } {
+          break
+        }
+        replace_cell [$gate getName] $candidate
+        set slowed [setup_slack_to $endpoint]
+        if { $slowed < $setup_floor } {
+          replace_cell [$gate getName] $master
+          break
+        }
+        $gate setPlacementStatus PLACED
+        puts [format "Window ECO: %s from %s to %s for %s, setup %.1f -> %.1f ps" \
+          [$gate getName] $master $candidate $endpoint $gate_before $slowed]
+        set gate_before $slowed
+        incr swapped
+        if { [lindex [hold_margin $endpoint] 1] == "" } {
+          break
+        }
+      }
+    }
+    if { $swapped > 0 } {
+      continue
+    }
+    insert_buffer -load_pins $sta_pin -buffer_cell [lindex $delay_cells 0] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name "window_$inserted" -net_name "window_${inserted}_net"
+    set buffer [[$iterm getNet] getFirstOutput]
+    if { $buffer == "NULL" } {
+      error "ECO: no delay cell drives $pin after the insertion"
+    }
+    set buffer [$buffer getInst]
+    set after [setup_slack_through $pin $endpoint]
+    set short [expr { min([hold_slack $endpoint fast], [hold_slack $endpoint slow]) }]
+    if { $after < $setup_floor && $after >= $rescue_floor && $short_before < 0 && $short > $short_before } {
+      # Keep the cell where the end would otherwise miss hold outright,
+      # while setup keeps the lower floor of a rescue
+      puts [format "Window ECO: %s (%s) at %s rescues hold %.1f -> %.1f ps, setup through it %.1f -> %.1f ps" \
+        [$buffer getName] [lindex $delay_cells 0] $pin $short_before $short $before $after]
+      incr inserted
+      dict set touched [[$iterm getNet] getName] 1
+      dict set touched [[[$buffer findITerm A] getNet] getName] 1
+      break
+    }
+    if { $after < $setup_floor } {
+      # Take the cell out again: setup through this pin has no room
+      set output_net [[$buffer findITerm Y] getNet]
+      set input_net [[$buffer findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $input_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      lappend missed [format "%s: hold %.1f ps short at %s, setup through %s would fall from %.1f to %.1f ps" \
+        $endpoint [expr { -$worst_margin }] $worst_corner $pin $before $after]
+      break
+    }
+    set kind [lindex $delay_cells 0]
+    foreach slower [lrange $delay_cells 1 end] {
+      if { [lindex [hold_margin $endpoint] 1] == "" } {
+        break
+      }
+      replace_cell [$buffer getName] $slower
+      set slowed [setup_slack_through $pin $endpoint]
+      if { $slowed < $setup_floor } {
+        replace_cell [$buffer getName] $kind
+        break
+      }
+      set kind $slower
+      set after $slowed
+    }
+    puts [format "Window ECO: %s (%s) at %s, %s hold %.1f ps short of target, setup through it %.1f -> %.1f ps" \
+      [$buffer getName] $kind $pin $worst_corner [expr { -$worst_margin }] $before $after]
+    incr inserted
+    dict set touched [[$iterm getNet] getName] 1
+    dict set touched [[[$buffer findITerm A] getNet] getName] 1
+  }
+}
+puts "Window ECO: $inserted delay cells inserted"
+foreach line $missed {
+  puts "Window ECO: missed $line"
+}
+
+# Place the new cells around the locked ones, and route what changed
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+source $::env(FASTROUTE_TCL)
+source $::env(PBUF_ROUTE_TCL)
+global_route -start_incremental
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the database and its views. Extraction drops the router's patches,
+# so they are written before it.
+write_db $::env(RESULTS_DIR)/7_eco.odb
+write_def $::env(RESULTS_DIR)/7_eco.def
+write_verilog $::env(RESULTS_DIR)/7_eco.v
+
+# Extract the wires, then report slack and slew on them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_eco.spef
+read_spef $::env(RESULTS_DIR)/7_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+unset_case_analysis [get_ports {scan_clk scan_en scan_mode}]
+set remaining [sta::max_slew_violation_count]
+puts "ECO: $remaining pins over the slew limit after the ECO"
+if { $remaining > 0 } {
+  report_check_types -max_slew -violators
+  error "ECO: slew violations remain"
+}
