@@ -28,7 +28,7 @@ GRADE_WINDOW_DIR ?= $(GRADE_DIR)/port_window
 .PHONY: grade-port-window
 
 grade-port-window: grade-source
-	$(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/port_window.tcl) RUN_LOG_NAME_STEM=window_$(basename $(GRADE_WINDOW_DB)) \
+	$(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/port_window.tcl) RUN_LOG_NAME_STEM=window_$(notdir $(basename $(GRADE_WINDOW_DB))) \
 	  REPORT_DB=$(GRADE_WINDOW_DB) REPORT_SDC=$(abspath $(GRADE_SRC)/constraints/func.sdc) REPORT_OUT=$(abspath $(GRADE_WINDOW_DIR)) \
 	  REPORT_SPEF=$(GRADE_WINDOW_SPEF) > /dev/null
 	set -o pipefail; python3 scripts/port_window.py $(GRADE_WINDOW_DIR) | tee $(GRADE_WINDOW_DIR).txt
@@ -40,9 +40,9 @@ GRADE_HOLD_DB ?= 6_final.odb
 .PHONY: grade-hold-classes
 
 grade-hold-classes: grade-source
-	set -o pipefail; $(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/hold_classes.tcl) RUN_LOG_NAME_STEM=hold_$(basename $(GRADE_HOLD_DB)) \
+	set -o pipefail; $(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/hold_classes.tcl) RUN_LOG_NAME_STEM=hold_$(notdir $(basename $(GRADE_HOLD_DB))) \
 	  REPORT_DB=$(GRADE_HOLD_DB) REPORT_SDC=$(abspath $(GRADE_SRC)/constraints/func.sdc) | grep -E "^Hold (buffers|class|target)" \
-	  | tee $(GRADE_DIR)/hold_classes_$(basename $(GRADE_HOLD_DB)).txt
+	  | tee $(GRADE_DIR)/hold_classes_$(notdir $(basename $(GRADE_HOLD_DB))).txt
 
 # Hold slack near the limit as the flow extracts it, for the gap to the
 # sign-off's extraction
@@ -53,7 +53,7 @@ GRADE_GAP_OUT ?= $(GRADE_DIR)/hold_flow.txt
 .PHONY: grade-hold-flow
 
 grade-hold-flow: grade-source
-	$(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/hold_gap.tcl) RUN_LOG_NAME_STEM=gap_$(basename $(GRADE_GAP_DB)) \
+	$(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/hold_gap.tcl) RUN_LOG_NAME_STEM=gap_$(notdir $(basename $(GRADE_GAP_DB))) \
 	  REPORT_DB=$(GRADE_GAP_DB) REPORT_SDC=$(abspath $(GRADE_SRC)/constraints/func.sdc) \
 	  REPORT_SPEF=$(GRADE_GAP_SPEF) REPORT_OUT=$(abspath $(GRADE_GAP_OUT)) > /dev/null
 	wc -l < $(GRADE_GAP_OUT)
