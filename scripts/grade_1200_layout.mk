@@ -26,7 +26,7 @@ grade-checks: grade-source
 	  OWN_REPORT=$(abspath reports/own_checks_2_0.txt) OWN_CHECKOUT=$(shell git describe --always --dirty)
 	sed -i 's#$(CURDIR)/##g' reports/own_checks_2_0.txt
 	$(GRADE_COPY) gray-report GRAY_DB=$(GRADE_ROUTED).odb GRAY_SPEF_SS=$(GRADE_ROUTED).spef \
-	  GRAY_DIR=$(abspath build/gray_report_2_0) GRAY_REPORT=$(abspath reports/gray_buses_2_0.rst) GRAY_ROOT=$(CURDIR)
+	  GRAY_DIR=$(abspath build/gray_report_2_0) GRAY_REPORT=$(abspath $(GRADE_VIEWS)/gray_buses.rst) GRAY_ROOT=$(CURDIR)
 	$(GRADE_COPY) reset-check SIM_CHECKS_DIR=$(abspath build/sim_checks_2_0)
 	$(GRADE_COPY) scan-flush NETLIST=$(GRADE_ROUTED).v SIM_CHECKS_DIR=$(abspath build/sim_checks_2_0)
 	$(GRADE_COPY) scan-flush-bad NETLIST=$(GRADE_ROUTED).v SIM_CHECKS_DIR=$(abspath build/sim_checks_2_0)
@@ -43,9 +43,8 @@ grade-handoff: grade-source
 
 grade-handoff-update:
 	$(MAKE) --no-print-directory handoff-update HANDOFF_DIR=build/handoff_2_0 HANDOFF_VIEWS=$(GRADE_VIEWS)
-	python3 scripts/pin_order.py write $(GRADE_ROUTED).def $(GRADE_VIEWS)/pins
+	python3 scripts/pin_order.py write build/handoff_2_0/pbuf.def $(GRADE_VIEWS)/pins
 	diff -r views_1_2/pins $(GRADE_VIEWS)/pins && echo "grade-handoff-update: pin orders equal release 1.2's"
-	cp reports/gray_buses_2_0.rst $(GRADE_VIEWS)/gray_buses.rst
 
 grade-handoff-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff_2_0 HANDOFF_MANIFEST=$(GRADE_VIEWS)/MANIFEST.sha256

@@ -115,3 +115,20 @@ reason = "the control port decodes address bits 7:0 only, ignores hburst and hpr
 [frozen]
 start = "build/eco_1_2/layout/pbuf.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# Committed views, against the ones the closing run builds
+[[rebuilt]]
+committed = "views_2_0/*.sdc"
+built = "build/handoff_2_0/*.sdc"
+
+[[rebuilt]]
+committed = "views_2_0/pbuf.lef"
+built = "build/handoff_2_0/pbuf.lef"
+
+[[rebuilt]]
+committed = "views_2_0/pbuf_*.lib"
+built = "build/handoff_2_0/pbuf_*.lib"
+
+[[rebuilt]]
+committed = "views_2_0/MANIFEST.sha256"
+built = "build/handoff_2_0/MANIFEST.sha256"
