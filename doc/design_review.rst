@@ -247,12 +247,12 @@ to S8 are this section's own; the second review's S rows are other findings.
      - The planned port change is the release 1.0 RTL already: the slice forms every next state from registers, so ``chS_ready`` only selects, but at 263 pins (256 data registers, tag, valid, two indices, two count bits and the transfer register), and that leg measured 250 ps (run 013) and 283 ps (run 010) against 196 ps. A fourth queue beat adds about 650 um2 to the output strip and buys nothing.
      - serious
      - The port's data registers go behind clock gates enabled by ``chS_ready`` OR NOT valid, loading a next beat formed from registers alone, so live ready reaches about a dozen pins; the queue keeps three beats; the path is budgeted before placement (specification, Release 2.0, Channel port at 196 ps).
-     - The ready path of the release 1.2 RTL at the grade's first placement and clock trees (run 022), and of the clock-gated port tried in a scratch copy (run 023). The bench's ``test=random_ready`` and ``test=stall`` on the changed RTL and netlists come with its RTL patch, not yet landed.
+     - The ready path of the release 1.2 RTL at the grade's first placement and clock trees (run 022), and of the clock-gated port tried in a scratch copy (run 023). S9 superseded the fix: the routed release 1.2 port meets 196.3 ps, so no RTL patch was made and the grade's RTL is release 1.2's.
    * - S3
      - The drop-in's supply pins are not judged: the sign-off's ``[frozen]`` pin comparison skips power and ground terminals, so a grid that moves the M9 straps of the 1.2 abstract still passes, and the chip's bumps would miss them.
      - serious
      - A check of the project's own compares the grade's LEF supply shapes with release 1.2's, and the drop-in is claimed on it and on ``[frozen]`` (ports, pins, pin order, outline).
-     - That check on the grade's LEF, and seen to fail on a LEF with one strap moved. Not yet written: the grade has no routed layout yet.
+     - ``make supply-pins`` on the grade's abstract: 58 shapes equal to release 1.2's (run 027); ``make supply-pins-bad`` sees it fail on a copy of the 1.2 abstract with one VDD strap moved 0.54 um, and its tests run in CI.
    * - S4
      - The lock does not reach the bench that the grade's sign-off runs. That bench is in the grade's build copy, named by the copy's design description, and the lock compares only committed files, so a grade patch that edits the copy's bench or drops a run passes the lock.
      - serious
@@ -262,26 +262,61 @@ to S8 are this section's own; the second review's S rows are other findings.
      - The grade's limits kept the macro power of 1.0625 GHz, which at 1.2 GHz is easier than the requirement.
      - minor
      - The grade's locked limits scale the macro power by 1.2 / 1.0625 (5.65, 1.69 and 1.13 mW).
-     - The sign-off's ``power`` and ``ir`` on the grade, with its first whole sign-off.
+     - The sign-off's ``power`` and ``ir`` on the grade, in its whole sign-off (closing run).
    * - S6
      - The plan claimed 5 ps of hold at sign-off from a 3.6 ps extraction gap, but the 1.2 ECO stage saw 5.3 and 5.9 ps, and the grade uses the flow, not that stage.
      - minor
      - The repair margin is set from the gap measured on the grade's own first routed layout (specification, Release 2.0, Implementation rules).
-     - The record of that layout, with stage and sign-off hold on the worst paths; not yet routed.
+     - Run 024: off the ready ports the sign-off read hold up to 3.3 ps below the flow, so the margin is 9 ps; on them 1.3 ps or more above it. At sign-off (run 027) every hold end off the ready ports keeps 5 ps or more, shift hold at FF +12.0 ps; 47 of 1,052 port registers keep 1.7 to 5 ps, which their windows hold at most.
    * - S7
      - A core tree of 300 ps had no basis: every tree of run 013 estimated at least 314.5 ps.
      - minor
      - The tree is kept no longer than release 1.2's 324.1 ps.
-     - The own checks' insertion and skew on the grade: 337.2 ps estimated at the first clock-tree stage, where release 1.0 estimated 336.9 ps and routed to 324.1 ps (run 022); the routed figure comes with the grade's layout.
+     - The own checks' insertion and skew on the routed grade: 326.1 ps (run 024), 325.7 ps with the SLVT clock-port buffers (run 026), 325.5 ps with wide clock wires (run 027), skew 61.0 ps. The limit of 350 ps is met; 324.1 ps is not yet, and stays open.
    * - S8
      - The release 1.0 section allowed two flight registers and the grade's three, which with cycles 0 to 7 makes 11; no test measures the latency, and a register inside the queue table's read and write-back loop would break the next read seeing the write.
      - minor
      - Two at most, never inside that loop, and a test of the latency where one is added (specification, Pipeline and Release 2.0).
-     - That test, where the grade adds a flight register. The first placement adds none (run 022).
+     - That test, where the grade adds a flight register. The grade adds none (runs 022 to 027).
 
 The review also found sound the arithmetic of the budget table, the locked
 periods, uncertainties and port budgets, and the three-beat queue under ready
 toggling.
+
+The plan was read again after the grade's first placement and the trial of
+the clock-gated port (runs 022 and 023). No new reviewer took part, since the
+change keeps the reviewed release 1.2 architecture. Three serious and one
+minor fault were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S9
+     - S2's premise that no placement closes the ready path fails at the clock-tree stage: the release 1.2 RTL took 181 to 184 ps inside the block (+11.9 ps), while the gated port missed by 6.5 ps at a gate enable, since the gates' clock leads the mean arrival by about 95 ps and their setup is about 42 ps.
+     - serious
+     - The grade is routed on the release 1.2 RTL first, and the port's RTL changes only if the routed, extracted ready paths miss 196.3 ps after what the layout can do; the RTL freeze is declared once this is decided (specification, Release 2.0, RTL freeze).
+     - The routed grade's ready paths at sign-off with the release 1.2 RTL: setup +3.3 ps at worst before the ECO (run 024) and +2.4 ps after it (run 027), so the RTL is frozen at release 1.2's.
+   * - S10
+     - The ready inputs are squeezed from below: with a minimum input delay of 0 ps from the mean arrival, a port register whose clock comes late needs a ready path longer than its lateness, and the repair stopped at -20.0 ps of hold with +11.9 ps of setup left.
+     - serious
+     - Each port register's window (shortest and longest ready path against its clock's lateness) is recorded, and the layout holds it: strong clock-port buffers, then an ECO that lengthens the short paths while setup keeps its floor.
+     - ``make grade-port-window`` before and after (runs 024 and 027), and hold and setup of every port register at sign-off: -7.6 ps of hold on 6 port registers before, +1.7 ps at worst after.
+   * - S11
+     - The locked bench does not check ``chS_tag`` at a core reset edge while a beat is held, so a tag behind the port's gates passes every run.
+     - serious
+     - A bench of its own drives one released slice through held beats and core resets and checks ``chS_valid``, ``chS_tag`` and ``chS_data`` at the reset edge of a held first and second half.
+     - ``make port-reset`` in CI, and ``make port-reset-bad``, which sees it fail on a slice with the tag behind a clock gate, at the reset edge of a held second half alone.
+   * - S12
+     - The grade's own scan-flush and reset-check benches and the sequence-wrap run still used 941.176 ps.
+     - minor
+     - They read the core period from the grade's constraints, and make stops before any simulation when the period line is missing, repeated or not a number.
+     - The grade's own checks at 833.333 ps (run 027) and ``make period-check-bad`` in the grade's copy.
 
 Mutants
 -------

@@ -17,7 +17,9 @@ differ by a single command, so when you add, change or remove an exception,
 change its row here in the same commit. Bench runs are named by their
 plusargs, and the own checks are those of ``make own-checks``.
 
-The page covers releases 1.0 and 1.1. Release 1.1 adds two crossings, the
+The page covers releases 1.0 to 1.2 and the 1.2 GHz grade of release 2.0,
+whose constraints differ from release 1.2's only in the core period and its
+uncertainty, so every bound below stands at that grade too. Release 1.1 adds two crossings, the
 interrupt (X12) and the register page bit of the held request (X13), and no
 other exception. Their commands stand in a literal block after the words
 "From release 1.1", because the release 1.0 constraints do not issue them.

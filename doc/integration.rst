@@ -366,6 +366,45 @@ the 1.1 one, with the supply pins listed first, since the 1.2 database is
 read back from its DEF. No entry of the timing models differs from 1.1's by
 more than 0.04 ps. ``views`` and ``views_1_1`` stay as released.
 
+Release 2.0: 1.2 GHz grade
+--------------------------
+
+Release 2.0 is a faster grade of release 1.2: ``core_clk`` at 833.333 ps
+(1.2 GHz), the same function and a new layout. It drops into the place of
+release 1.2. Its figures come from run 027 and the closing run.
+
+What stays as in release 1.2:
+
+- The outline, the 13 macros' positions, every signal pin with its layer,
+  side and position, and the pin orders. The sign-off's ``[frozen]`` check
+  compares ports, pins, pin order and outline with the routed 1.2 DEF, and
+  ``views_2_0/pins`` equal ``views_1_2/pins``.
+- The supply pins: the 29 VDD and 29 VSS straps on M9 of the abstract are
+  equal in layer and rectangle to release 1.2's (``make supply-pins``), so
+  the bumps of release 1.2 serve.
+- The interface, the registers, the resets, the scan chains (17, scanned at
+  ``scan_clk`` in ``shift``) and every timing exception; the exceptions page
+  holds for the grade, and the grade's constraints only change the core
+  period and its uncertainty.
+- The port budgets in nanoseconds: 612 ps outside the channel ports and 425
+  ps outside the fill outputs, counted from the mean clock arrival.
+
+What changes:
+
+- Timing models: ``views_2_0/pbuf_slow.lib`` and ``pbuf_fast.lib``, written
+  at 833.333 ps. Inside the block the channel ports have 196.3 ps and the
+  fill outputs 383.3 ps.
+- Clock trees: ``core_clk`` 325.5 ps of insertion at SS with 61.0 ps of
+  skew, the memories' clocks one tree level ahead of the registers, and
+  every clock port on an SLVT buffer.
+- Power and drop: 110 mW at the workload (99.7 mW in release 1.2), with
+  the macros' power scaled to 1.2 GHz, and a static drop of 1.61% on VDD
+  and 1.80% on VSS (1.47% and 1.63% in release 1.2), within the 3% of each
+  rail, on the same grid and bumps (sign-off on run 026's layout).
+- The netlist, the DEF and the GDS are new, with 47,942 cells and 890 spare
+  cells in 89 groups, none in use. ``views_2_0/MANIFEST.sha256`` holds
+  their checksums, ``views_2_0/gray_buses.rst`` the per-bus Gray report.
+
 Open items
 ----------
 

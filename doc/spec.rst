@@ -656,38 +656,42 @@ locked files with this patch and the runs of release 1.2.
 Channel port at 196 ps
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.2 the slice forms every next state of its port from registers,
-so ``chS_ready`` only selects between hold and load, but at 263 select pins:
-the 256 data registers, the tag and valid, the queue's indices and count, and
-the transfer register. For the grade the port's data registers sit behind
-clock gates of the project's wrapper, one for each 64 registers, whose
-enable is ``chS_ready`` OR NOT ``chS_valid``, and load the next beat, which
-is formed from registers alone. Live ``chS_ready`` then reaches about a dozen
-pins: the four enables and the tag, valid, index, count and transfer
-registers. The tag stays on its multiplexer, since its reset must clear it at
-the first reset edge even while a beat is held. The queue keeps three beats
-(the port register and two queue entries), and a beat is held exactly while
-``chS_valid`` is high and ``chS_ready`` is low.
+The grade keeps the channel port of release 1.2. The slice forms every next
+state of its port from registers, so ``chS_ready`` only selects between hold
+and load, at 263 pins: the 256 data registers, the tag and valid, the
+queue's indices and count, and the transfer register (``cell_out``). The
+ready path inside the block must be shorter than 196.3 ps, and with a
+minimum input delay of 0 ps from the mean clock arrival it must also be
+longer than the lateness of each port register's clock, so every port
+register has a window of its own between the two bounds. The sign-off
+counts the budgets from the clock pin of one register near the mean
+arrival, without removing the pessimism that the two clock paths share, so
+the 5% derates take about 30 ps of each window at SS and 20 ps at FF.
 
-A slice that drains one beat a cycle (A, B, C, D, E), with ``chS_ready`` high,
-low, high and high from the cycle in which the port shows A:
+The layout holds each window. Each channel's port registers stand in a strip
+beside its own pin band, about 10 um wide and 40 to 50 um tall, with the
+ready buffering between them and the pin, and their clock comes from the
+leaves of the core tree beside them. The clock ports' SLVT buffers shorten
+every clock path, and with it the derates' share of each window. After
+routing, the grade's ECO lengthens each short ready path that misses its
+hold target, first by slowing the gate at the register by one threshold
+flavour and then by delay cells at the pin where the short path leaves the
+long one, while setup keeps its floor.
 
-===== ========= ========== ============ ============ ===================
-Cycle chS_ready Port shows Arriving     Gate enable  After the edge
-===== ========= ========== ============ ============ ===================
-1     1         A          B            1            A taken; port B
-2     0         B          C            0            B held; C queued
-3     1         B          D            1            B taken; port C, D
-                                                     queued
-4     1         C          E            1            C taken; port D, E
-                                                     queued
-===== ========= ========== ============ ============ ===================
+A clock-gated port was considered: the data registers behind gates enabled by
+``chS_ready`` OR NOT ``chS_valid``, so that live ready reaches about a dozen
+pins. At the first clock-tree stage it did worse than the release 1.2 port
+(a gate enable at -6.5 ps, since the gates' clock leads the mean arrival by
+about 95 ps and their setup is about 42 ps), and the routed release 1.2 port
+meets 196.3 ps, so the change was not made.
 
-No beat is lost, shown twice or overwritten, and the queue never holds more
-than one beat here; two low cycles in a row fill it, and the slice then stops
-its reads. Nothing seen at the port changes, so the Interface page stands as
-it is. The change is made in the grade's RTL patch and judged by the bench's
-``test=random_ready`` and ``test=stall`` runs on the RTL and netlists.
+RTL freeze
+~~~~~~~~~~
+
+The grade's RTL is release 1.2's, unchanged, because its routed and
+extracted ready paths meet 196.3 ps at sign-off with the layout alone. The
+grade's patches change constraints, the bench's throughput expectation, the
+project's own checks and the flow, never the RTL.
 
 Implementation rules
 ~~~~~~~~~~~~~~~~~~~~
@@ -699,9 +703,17 @@ Implementation rules
   grows with the uncommon part of the clock path.
 - Hold: the repair margin is set from the gap between the flow's extraction
   and sign-off's, measured on the grade's own first routed layout, so that
-  sign-off keeps at least 5 ps of hold. The thinnest margin of release 1.1,
-  shift-mode hold at FF from the AHB request page (+1.8 ps), is planned for by
-  that margin rather than repaired at the end.
+  sign-off keeps at least 5 ps of hold. The sign-off read hold up to 3.3 ps
+  below the flow there, so the margin is 9 ps. The thinnest margin of
+  release 1.1, shift-mode hold at FF from the AHB request page (+1.8 ps), is
+  planned for by that margin rather than repaired at the end. On the ready
+  ports the window sets the margin instead (Channel port at 196 ps).
+- Synchronizer first stages: the flow holds every path from a first stage
+  into ``core_clk`` within half the core period, a repair target that the
+  signed-off constraints do not carry.
+- Macro clocks: each memory's clock buffer is fed one tree level above the
+  leaf beside it, so that the clock's lead meets the memories' 50 ps hold
+  time.
 - Flight registers: at most two on a cell's path, never inside the queue
   table's read and write-back loop, each with a test that measures the
   latency (Pipeline).

@@ -81,6 +81,20 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
 023   1.2 GHz grade, scratch   clock tree       -6.5      -21.2     -20.5  --       --    49,413       7,992
       copy: clock-gated        (estimated
       channel port (trial)     wires)
+024   1.2 GHz grade routed on  sign-off timing  +3.3      0         -7.6   0        0     49,534       8,141
+      the release 1.2 RTL,
+      released ECO; hold FAIL
+      on 6 port registers
+025   memory clocks one level  sign-off timing  +4.9      0         +0.2   0        0     47,768       7,972
+      early, hold margin 9 ps,
+      the grade's own ECO
+026   SLVT clock-port buffers, sign-off timing  +3.6      0         -4.1   0        0     47,745       7,976
+      first-stage repair
+      target; hold FAIL at
+      one port register
+027   wide clock wires, ECO    sign-off timing  +2.4      0         +1.7   0        0     47,942       7,992
+      rescue floor; the
+      grade's layout
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are
@@ -104,4 +118,8 @@ Rows 022 and 023 are the 1.2 GHz grade (833.333 ps), at its first clock-tree
 stage: setup at SS and hold at SS and FF on wires estimated from the
 placement, with propagated clocks, as in run 007, from ``make
 grade-place-report`` and the flow's repair after the trees. Run 023 is a
-scratch copy with a trial RTL patch that is not in the repository.
+scratch copy with a trial RTL patch that is not in the repository. Rows 024
+to 027 are the routed grade, timed by the sign-off's ``parasitics`` and
+``slack`` checks alone, and each row gives the last ECO setting of its
+record. Overflow 0 means that the edges over the adjusted capacity (41 to 45)
+all have free tracks.

@@ -238,57 +238,79 @@ Open in release 1.2, besides what stays open from 1.0 and 1.1:
 - The 1.2 database is read back from its DEF, so its abstract lists the
   supply pins first; its pins and obstructions are those of 1.1.
 
-## Release 2.0: 1.2 GHz speed grade (in progress)
+## Release 2.0: 1.2 GHz speed grade
+
+<img src="doc/images/pbuf_2_0_routed.png" alt="Routed layout of the 1.2 GHz grade" width="400">
+<img src="doc/images/pbuf_2_0_port_group.png" alt="Channel 3 port group" height="600">
+
+*Left: the routed grade, run 027, with the frame of the close-up. Right:
+channel 3's port group beside its pin band: the 263 port registers (blue),
+the ready buffering from `ch3_ready` (orange), the ECO's delay cells
+(magenta) and the clock leaves that feed the registers (green).*
 
 Release 2.0 runs `core_clk` at 833.333 ps with exactly the function, outline,
 ports, pins, pin order and supply pins of release 1.2 (specification,
 Release 2.0). Its sources are the release 1.2 copy with the patches in
-`grade_1200/`, in `build/grade_1200`, and its sign-off configuration is
-`signoff/pbuf_1200.toml` on the locked limits of the grade.
+`grade_1200/` and `tools/grade_1200/`, built in `build/grade_1200`; its
+sign-off configuration is `signoff/pbuf_1200.toml` on the grade's locked
+limits, with a `[frozen]` table from the routed release 1.2 DEF, and its
+views are in `views_2_0/`. `make build-2-0` builds it from synthesis to the
+views and own checks, and `make signoff` signs it off after releases 1.0 to
+1.2. The grade's RTL is release 1.2's (RTL freeze, below).
 
-Done, with the sources of commit `e45acea` (runs 022 and 023):
+The grade is a new layout: synthesis, placement with the spare groups
+designed in, clock trees, routing and an ECO of its own on the routed
+database. The ready inputs of the channel ports bound it. Each port
+register must see `chS_ready` within 196.3 ps inside the block and, with a
+minimum input delay of 0 ps from the mean clock arrival, later than its own
+clock's lateness, and the sign-off's derates take some 50 ps of that
+window. The routed release 1.2 port meets the 196.3 ps (run 024), so the
+clock-gated port of the plan was not made; hold on six port registers was
+-7.6 ps there. The flow now feeds the memories' clocks one tree level early
+(2,046 fewer hold buffers), repairs hold with a 9 ps margin set from the
+measured gap between its extraction and the sign-off's, gives the clock
+ports SLVT buffers, holds the synchronizers' first stages to half a period,
+and its ECO lengthens each short ready path by a threshold-flavour step or a
+delay cell while setup keeps a floor (runs 025 to 027).
 
-- The grade's bench patch (`grade_1200/3_bench.patch`) derives the throughput
-  expectation and the lane-reset step's phase window from the run's periods
-  and changes nothing else. All twelve runs pass at 833.333 ps and at
-  941.176 ps, and the workload fails at 833.333 ps with the expectation left
-  at 2.7197 (run 022). `make grade-bench-check` holds the copy's bench, data
-  and runs to the locked files and this patch, and is seen to fail on a copy
-  without the stall run (`make grade-bench-check-bad`).
-- `signoff run signoff/pbuf_1200.toml --only lock,design,bench,coverage,mutants`
-  passes on the release 1.2 RTL at 833.333 ps: bench 25 of 25, lines 100%,
-  branches 97.9%, mutants 27 of 30 and 18 of 20 in control logic, the same
-  survivors as release 1.2 (run 022). CI runs the lock, design and bench of
-  it; `make signoff` runs all five.
-- A first placement of the release 1.2 RTL at 833.333 ps on the 1.2
-  floorplan, with its trees (run 022), and a trial of the clock-gated channel
-  port in a scratch copy (run 023).
-- Releases 1.0, 1.1 and 1.2 still build with their checksums: a clean clone
-  of `e1f18fa` rebuilt all three, and `make handoff-check` passed for each
-  (run 022). CI with the grade's steps passed in 20 minutes 27 seconds
-  there, beside that rebuild, and in 17 minutes 29 seconds alone at
-  `1bf595a`.
+| Target | Specification | Release 1.2 | Release 2.0 | Run |
+| --- | --- | --- | --- | --- |
+| Clock | `core_clk` | 941.176 ps | 833.333 ps | |
+| Throughput | 2.72 / 3.07 core cycles per cell at most | 2.7197 | 3.0717 (printed 3.07), no cell dropped | 022 |
+| Setup, SS, func | no negative slack | +43.9 ps | +2.4 ps, on a ready path | 027, sign-off |
+| Hold, SS, TT and FF, both modes | no negative slack | +1.8 ps (shift, FF) | +1.7 ps (func, FF, a port register); shift +12.0 ps at FF | 027, sign-off |
+| Hold margin at sign-off | 5 ps planned | -- | 5 ps or more on every end but 47 of 1,052 port registers (1.7 to 5 ps) | 027 |
+| Ready path inside the block | 196.3 ps | 250 ps of 300.9 | met on every port register (setup above) | 027 |
+| `core_clk` insertion and skew | 350 ps and 80 ps; 324.1 ps planned | 324.1 ps, 28.1 ps | 325.5 ps, 61.0 ps | 027, own checks |
+| Lane clock insertion and skew | 350 ps and 80 ps | 143.1 ps, 9.6 ps | 153.1 ps, 37.2 ps at worst | 027, own checks |
+| Gray buses and flag reads | 250 ps spread, 700 ps delay | 150.2 ps, 552.8 ps | 171.8 ps, 562.5 ps | 027, `views_2_0/gray_buses.rst` |
+| Synchronizer first-stage slack | half the period (470.6 / 416.7 ps) | 552.3 ps | 585.4 ps | 027 |
+| SLVT share | 28% allowed, 20% planned | 3.1% | 5.1% | 027, own checks |
+| Placed cells, utilization | about 52,000 cells estimated | 48,760 | 47,942, 59.1% placed | 027 |
+| Hold buffers | -- | 4,568 (1.0) | 5,161 (6,982 before the memory clocks moved) | 024, 027 |
+| Supply pins | equal to release 1.2's | -- | 58 shapes equal | 027, `make supply-pins` |
+| Ports, pins, pin order, outline | equal to release 1.2's | -- | equal (`[frozen]`, pin orders) | 027 |
+| Static IR drop | 3% or less per rail | 1.47% VDD, 1.63% VSS | 1.61% VDD, 1.80% VSS | 026, sign-off |
+| Power | at the workload, macro power as the limits | 99.7 mW | 110 mW | 026, sign-off |
 
-| Item | Budget at 1.2 GHz | Measured | Run |
-| --- | --- | --- | --- |
-| Throughput | at most 3.07 core cycles per cell | 3.0717 (printed 3.07), no cell dropped | 022, bench `test=workload` at 833.333 ps |
-| Ready path inside the block | 196.3 ps | 181 to 184 ps after the trees, estimated wires (+11.9 ps) | 022 |
-| Register to register, SS | no negative slack | -131.1 ps placed; +11.8 ps after the trees, TNS 0 | 022 |
-| Hold after the trees | no negative slack | -20.0 ps, ready inputs to the port registers | 022 |
-| Fill outputs inside the block | 383.3 ps | 248 ps after the trees | 022 |
-| Synchronizer first stages | 416.7 ps of slack or more | 534.3 ps | 022 |
-| SLVT share | 20% planned, 28% allowed | 4.6% after the trees | 022 |
-| Core tree insertion | 324.1 ps or less | 337.2 ps estimated (1.0: 336.9 estimated, 324.1 routed) | 022 |
-| Clock-gated port, ready to gate enable | 196.3 ps less the gate's clock lead | -6.5 to +13.4 ps (lead 93 to 97 ps) | 023 |
+Open in release 2.0, each written down in its run record:
 
-These are figures of the flow's own timing on estimated wires, not of
-sign-off. Open in release 2.0: the RTL change of the channel port (the trial
-did worse than release 1.2's port at this stage, so the routed layout decides
-it), the layout to GDS with the spare groups, the supply-pin check of the
-drop-in, the own checks on the routed grade, the hold margin from the grade's
-first routed layout, the whole sign-off, and the views. The grade's bench
-meets `hclk` at only five phases of `core_clk` (eight at 1.0625 GHz), since
-it starts both clocks at fixed times.
+- The core tree is 1.4 ps over release 1.2's 324.1 ps (planned, not a
+  limit) after two attempts aimed at it, SLVT clock-port buffers and wide
+  clock wires (runs 026 and 027).
+- 47 port registers keep less than the planned 5 ps of hold at FF (1.7 ps
+  at worst); their windows hold no more with the cells the ECO has (run 027).
+- Scan shift is now the largest class of hold buffers (2,812, 54.5%),
+  because the chains are stitched by location before the trees exist;
+  restitching after the trees was not tried.
+- The grade's bench meets `hclk` at only five phases of `core_clk` (eight at
+  1.0625 GHz), since it starts both clocks at fixed times, and the
+  throughput goal of 3.07 holds for 3.0717 only at the requirement's two
+  decimals.
+- From releases 1.0 to 1.2, unchanged: typical-only memory views, one
+  extraction model, DRC on sampled windows, the sequence wrap outside the
+  sign-off bench, mutant M7, and the write at a core reset checked for reads
+  only.
 
 ## RTL freeze
 
@@ -311,6 +333,13 @@ one change, also as a patch:
   purpose, to retrain the link for example, and a count that includes those
   disables is no measure of the link's health. The plan's section "Release
   1.2: loss-of-lock count, in metal alone" gives the design.
+
+Release 2.0 is frozen at release 1.2's RTL, with no change. The plan moved
+the channel port's hold into clock gates, because the ready path was thought
+too long for 196.3 ps inside the block. The routed and extracted release 1.2
+port meets 196.3 ps on every port register (runs 024 and 027), while the
+clock-gated port did worse at the first clock-tree stage (run 023), so the
+change was not made (specification, Release 2.0, RTL freeze).
 
 ## Using it
 
@@ -360,10 +389,13 @@ grade it gave the same placed DEF, byte for byte, as at 8 threads, in about
 the same time. Every sign-off and simulator step takes 4 threads, so three
 steps take 12 of the machine's 15 cores. A synthesis takes 8 threads for
 about half a minute, and CI runs one at a time, so the peak is 16 threads.
-CI passed in 15 minutes 55 seconds this way, in a clean clone of `c63cd51`
-with the grade's layout steps added, while a layout of the grade ran on the
-same machine. The early sign-off of release 1.0, from 10.6 to 15.8 minutes,
-was the last step to end.
+CI passed in 15 minutes 55 seconds this way, in a clean clone with the
+grade's placement steps added to `c63cd51`, while a layout of the grade ran
+on the same machine; the early sign-off of release 1.0, from 10.6 to 15.8
+minutes, was the last step to end. At `e07fcca`, with the port reset and
+supply-pin steps, it passed 27 steps in 23 minutes 32 seconds with an empty
+HOME, at low priority beside the closing `make signoff`, which held 8 to 14
+threads.
 
 `make signoff` rebuilds everything to GDS, runs the project's own checks
 (clock insertion and skew, Gray buses and synchronizers with the per-bus
