@@ -71,3 +71,19 @@ database the sign-off read the ready paths' setup at least 3.1 ps above the
 flow (median 4.0 ps) and their FF hold no more than 0.1 ps below it (median
 2.8 ps above). Run 027 lets an end that would miss hold outright take a
 delay cell down to a setup floor of -1 ps in the flow.
+
+The rest of the sign-off on the last of these layouts
+(``--only size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,sdc,constrained,exceptions``,
+42 minutes at 6 threads) passed all 18 checks that apply, antenna being
+N/A in the kit:
+
+::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        12 of 12 items passed
+   PASS  ir           2 of 2 items passed     (VDD 1.61%, VSS 1.80%, 110 mW)
+   PASS  drc          3 of 3 items passed
+   PASS  sdc          32 of 32 items passed
+   SIGNOFF PARTIAL pbuf_1200 (not signed off): 18 passed; not applicable: antenna
