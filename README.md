@@ -425,13 +425,13 @@ the `rumur` package).
 | --- | --- |
 | `doc/` | specification, interface, physical plan, timing exceptions, design review, integration notes |
 | `rtl/`, `macros/` | RTL, one module per file, and the simulation models of the three macros |
-| `tb/`, `tests/` | the self-checking bench, the scan flush, reset check and sequence wrap benches, the tests of the model and the checks, test inputs |
+| `tb/`, `tests/` | the self-checking bench, the scan flush, reset check, sequence wrap and port reset benches, the tests of the model and the checks, test inputs |
 | `model/` | the reference model in Python and the protocol models |
 | `constraints/` | constraints of the `func` and `shift` modes |
-| `flow/`, `scripts/` | layout settings and scripts, the release 1.1 ECO stage and its patch logic (`flow/eco/`), the release 1.2 metal-only stage (`flow/eco_1_2/`), the hand-off scripts, the floorplan check, the own timing checks and report writers |
-| `views/`, `views_1_1/`, `views_1_2/`, `reports/` | committed hand-off views and pin orders of releases 1.0, 1.1 and 1.2, and the per-bus Gray reports and own checks' reports, each with its generator |
+| `flow/`, `scripts/` | layout settings and scripts, the release 1.1 ECO stage and its patch logic (`flow/eco/`), the release 1.2 metal-only stage (`flow/eco_1_2/`), the grade's ECO stage, reports and pictures (`flow/grade/`), the hand-off scripts, the floorplan and supply-pin checks, the own timing checks and report writers |
+| `views/`, `views_1_1/`, `views_1_2/`, `views_2_0/`, `reports/` | committed hand-off views and pin orders of releases 1.0, 1.1, 1.2 and 2.0, and the per-bus Gray reports and own checks' reports, each with its generator |
 | `eco/` | the release 1.1 changes, as patches on the released sources, and the release 1.2 changes in `eco/1_2/`, as patches on the 1.1 sources |
-| `grade_1200/` | the 1.2 GHz grade's changes, as patches on the release 1.2 sources: constraints, bench, checks and flow settings (the patch of the layout make include is in `tools/grade_1200/`) |
+| `grade_1200/` | the 1.2 GHz grade's changes, as patches on the release 1.2 sources: constraints, bench, checks and flow settings and scripts (the patch of the layout make include is in `tools/grade_1200/`) |
 | `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.2 and of the 1.2 GHz grade, the locked limits of both grades, the bump source points, the `[frozen]` tables of the ECOs and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs, a record of each that decided something, and the sign-off record `signoff.csv` |
