@@ -394,8 +394,10 @@ grade's placement steps added to `c63cd51`, while a layout of the grade ran
 on the same machine; the early sign-off of release 1.0, from 10.6 to 15.8
 minutes, was the last step to end. At `e07fcca`, with the port reset and
 supply-pin steps, it passed 27 steps in 23 minutes 32 seconds with an empty
-HOME, at low priority beside the closing `make signoff`, which held 8 to 14
-threads.
+HOME, at low priority beside a `make signoff` that held 8 to 14 threads. At
+`25b8856`, the commit of the closing run, it passed the same 27 steps in 14
+minutes 38 seconds, in a clean clone with an empty HOME, at low priority
+beside the closing run's release 1.0 layout, which held 8 threads.
 
 `make signoff` rebuilds everything to GDS, runs the project's own checks
 (clock insertion and skew, Gray buses and synchronizers with the per-bus
