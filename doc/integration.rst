@@ -371,7 +371,8 @@ Release 2.0: 1.2 GHz grade
 
 Release 2.0 is a faster grade of release 1.2: ``core_clk`` at 833.333 ps
 (1.2 GHz), the same function and a new layout. It drops into the place of
-release 1.2. Its figures come from run 027 and the closing run.
+release 1.2. Its figures come from run 027 and the closing run 028, which
+rebuilt the same layout and views from a clean checkout.
 
 What stays as in release 1.2:
 
@@ -400,9 +401,11 @@ What changes:
 - Power and drop: 110 mW at the workload (99.7 mW in release 1.2), with
   the macros' power scaled to 1.2 GHz, and a static drop of 1.61% on VDD
   and 1.80% on VSS (1.47% and 1.63% in release 1.2), within the 3% of each
-  rail, on the same grid and bumps (sign-off on run 026's layout).
-- The netlist, the DEF and the GDS are new, with 47,942 cells and 890 spare
-  cells in 89 groups, none in use. ``views_2_0/MANIFEST.sha256`` holds
+  rail, on the same grid and bumps (sign-off of the closing run 028; run
+  026's layout gave the same).
+- The netlist, the DEF and the GDS are new, with 47,929 placed cells (taps,
+  fill, decaps and macros left out) and 890 spare cells in 89 groups, none
+  in use. ``views_2_0/MANIFEST.sha256`` holds
   their checksums, ``views_2_0/gray_buses.rst`` the per-bus Gray report.
 
 Open items

@@ -92,9 +92,16 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
       first-stage repair
       target; hold FAIL at
       one port register
-027   wide clock wires, ECO    sign-off timing  +2.4      0         +1.7   0        0     47,942       7,992
+027   wide clock wires, ECO    sign-off timing  +2.4      0         +1.7   0        0     47,929       7,823
       rescue floor; the
       grade's layout
+028   closing run of 1.0 to    whole sign-off   +2.4      0         +1.7   0        0     47,929       7,823
+      2.0 from a clean         of four
+      checkout of 25b8856,     releases
+      SIGNOFF PASS for each
+029   release 2.0 at ce6eedb   release sign-off +2.4      0         +1.7   0        0     47,929       7,823
+      (release), SIGNOFF
+      PASS with --release
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are
@@ -109,10 +116,10 @@ the functional mode at SS. Overflow counts gcell edges over the adjusted
 capacity after global routing, and DRC the router's violations. From run 013
 on, the 57 edges over capacity are on M6, where the power grid's via stacks
 take tracks, and every one has free tracks; detailed routing leaves no
-violation. ``runs/signoff.csv`` is the sign-off's record of run 020, for
-three configurations: ``pbuf`` (release 1.0, equal to run 014's),
-``pbuf_eco`` (release 1.1, equal to run 016's) and ``pbuf_eco_1_2`` (release
-1.2). Rows 016 and 017 give release 1.1, and rows 018 to 021 release 1.2.
+violation. Run 020 recorded three configurations in ``runs/signoff.csv``:
+``pbuf`` (release 1.0, equal to run 014's), ``pbuf_eco`` (release 1.1, equal
+to run 016's) and ``pbuf_eco_1_2`` (release 1.2); run 028 rewrote them
+equal. Rows 016 and 017 give release 1.1, and rows 018 to 021 release 1.2.
 
 Rows 022 and 023 are the 1.2 GHz grade (833.333 ps), at its first clock-tree
 stage: setup at SS and hold at SS and FF on wires estimated from the
@@ -122,4 +129,9 @@ scratch copy with a trial RTL patch that is not in the repository. Rows 024
 to 027 are the routed grade, timed by the sign-off's ``parasitics`` and
 ``slack`` checks alone, and each row gives the last ECO setting of its
 record. Overflow 0 means that the edges over the adjusted capacity (41 to 45)
-all have free tracks.
+all have free tracks. Rows 027 and 028 give the sign-off's cell count and
+area; rows 022 to 026 were read from the flow's report of each layout, which
+may take in the 13 macros and the taps' 169 um2 (run 027's report gave 47,942
+and 7,992), and were not recounted. Row 028 gives the grade's figures, and
+``runs/signoff.csv`` is the sign-off's record of run 028 for all four
+configurations, ``pbuf_1200`` being the grade (release 2.0).

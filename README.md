@@ -7,7 +7,8 @@ cell, stamps the cell with a per-queue sequence number and epoch, and buffers
 it in one of four slice memories that drain over 256-bit valid/ready ports to
 HBM pseudo-channel controllers. It is one flat level, `pbuf`, in ASAP7 at
 1.0625 GHz, with 13 SRAM macros, signed off in two modes, `func` and `shift`.
-A 1.2 GHz speed grade of the same block, release 2.0, is in progress.
+Release 2.0 is a 1.2 GHz speed grade of the same block, with a layout of its
+own and the same pins.
 
 <img src="doc/images/pbuf_routed.png" alt="Routed layout of pbuf" width="260">
 
@@ -17,30 +18,33 @@ strip at the east.*
 
 ## Status
 
-All three releases are **signed off**. Release 1.0 is the layout that `make
+All four releases are **signed off**. Release 1.0 is the layout that `make
 signoff` builds from the RTL. Release 1.1 adds the interrupt output `irq` and
 74 spare-cell groups as an ECO on that layout (`signoff/pbuf_eco.toml`), and
 release 1.2 changes the loss-of-lock count in metal alone, on two of those
-spares (`signoff/pbuf_eco_1_2.toml`). The closing run, `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of commit `c15ac6c` (run 020),
-rebuilt 1.0 and 1.1 with the same checksums as runs 014 and 016 and gave
-**SIGNOFF PASS** for each (29 and 30 checks passed), then ran the 1.2 ECO and
-gave **SIGNOFF PASS** for release 1.2 (31 checks passed, the fault of the
-dropped gate among them). `runs/signoff.csv` is the record of all three, and
-the release sign-offs passed at the release commits
-(1.0 at `7d5e694`, run 015; 1.1 at `c9e6ccb`, run 017; 1.2 at `19da34c`,
-run 021). A release is named by its commit: `git checkout COMMIT` in a clone,
+spares (`signoff/pbuf_eco_1_2.toml`). Release 2.0 is the 1.2 GHz grade
+(`signoff/pbuf_1200.toml`): release 1.2's RTL laid out anew at 833.333 ps,
+a drop-in for 1.2 with the same outline, pins, pin order and supply pins.
+The closing run, `make signoff SIGNOFF_FLAGS=--record` in a clean checkout
+of commit `25b8856` (run 028), rebuilt 1.0, 1.1 and 1.2 with the same
+checksums as runs 014, 016 and 020 and gave **SIGNOFF PASS** for each (29,
+30 and 31 checks passed), then built the grade, with views equal to
+`views_2_0/` byte for byte, and gave **SIGNOFF PASS** for release 2.0 (30
+checks passed). `runs/signoff.csv` is the record of all four, and the
+release sign-offs passed at the release commits (1.0 at `7d5e694`, run 015;
+1.1 at `c9e6ccb`, run 017; 1.2 at `19da34c`, run 021; 2.0 at `ce6eedb`,
+run 029). A release is named by its commit: `git checkout COMMIT` in a clone,
 then `make signoff`, builds and signs it off (with the releases before it
 from 1.1 on). The pending list
 `signoff/pending` is empty. The project's own checks passed on every layout
-(195 items on 1.0, 198 on 1.1 and 1.2), with the scan flush of all 17 chains,
+(195 items on 1.0, 198 on 1.1, 1.2 and 2.0), with the scan flush of all 17 chains,
 the four-state reset check, the pin orders and the exceptions page of each
-release. The figures below are release 1.0's; those of 1.1 and 1.2 stand
-beside them under their releases.
-
-Release 2.0, the 1.2 GHz grade, is **open**: its bench, specification and a
-first placement are done (runs 022 and 023), and its RTL change, layout,
-closure and sign-off are still to come; see Release 2.0 below.
+release. The figures below are release 1.0's; those of 1.1, 1.2 and 2.0
+stand beside them under their releases. What stays open in release 2.0 is
+listed under Release 2.0: the core tree 1.4 ps over the planned 324.1 ps
+(the limit of 350 ps is met), 47 port registers with less than the planned
+5 ps of hold margin (all meet hold), and scan shift as the largest class of
+hold buffers.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -277,8 +281,8 @@ delay cell while setup keeps a floor (runs 025 to 027).
 | --- | --- | --- | --- | --- |
 | Clock | `core_clk` | 941.176 ps | 833.333 ps | |
 | Throughput | 2.72 / 3.07 core cycles per cell at most | 2.7197 | 3.0717 (printed 3.07), no cell dropped | 022 |
-| Setup, SS, func | no negative slack | +43.9 ps | +2.4 ps, on a ready path | 027, sign-off |
-| Hold, SS, TT and FF, both modes | no negative slack | +1.8 ps (shift, FF) | +1.7 ps (func, FF, a port register); shift +12.0 ps at FF | 027, sign-off |
+| Setup, SS, func | no negative slack | +43.9 ps | +2.4 ps, on a ready path | 027, 028, sign-off |
+| Hold, SS, TT and FF, both modes | no negative slack | +1.8 ps (shift, FF) | +1.7 ps (func, FF, a port register); shift +12.0 ps at FF | 027, 028, sign-off |
 | Hold margin at sign-off | 5 ps planned | -- | 5 ps or more on every end but 47 of 1,052 port registers (1.7 to 5 ps) | 027 |
 | Ready path inside the block | 196.3 ps | 250 ps of 300.9 | met on every port register (setup above) | 027 |
 | `core_clk` insertion and skew | 350 ps and 80 ps; 324.1 ps planned | 324.1 ps, 28.1 ps | 325.5 ps, 61.0 ps | 027, own checks |
@@ -286,12 +290,24 @@ delay cell while setup keeps a floor (runs 025 to 027).
 | Gray buses and flag reads | 250 ps spread, 700 ps delay | 150.2 ps, 552.8 ps | 171.8 ps, 562.5 ps | 027, `views_2_0/gray_buses.rst` |
 | Synchronizer first-stage slack | half the period (470.6 / 416.7 ps) | 552.3 ps | 585.4 ps | 027 |
 | SLVT share | 28% allowed, 20% planned | 3.1% | 5.1% | 027, own checks |
-| Placed cells, utilization | about 52,000 cells estimated | 48,760 | 47,942, 59.1% placed | 027 |
+| Placed cells, utilization | about 52,000 cells estimated | 48,760 | 47,929, 59.1% placed | 027, 028, sign-off |
 | Hold buffers | -- | 4,568 (1.0) | 5,161 (6,982 before the memory clocks moved) | 024, 027 |
 | Supply pins | equal to release 1.2's | -- | 58 shapes equal | 027, `make supply-pins` |
 | Ports, pins, pin order, outline | equal to release 1.2's | -- | equal (`[frozen]`, pin orders) | 027 |
-| Static IR drop | 3% or less per rail | 1.47% VDD, 1.63% VSS | 1.61% VDD, 1.80% VSS | 026, sign-off |
-| Power | at the workload, macro power as the limits | 99.7 mW | 110 mW | 026, sign-off |
+| Static IR drop | 3% or less per rail | 1.47% VDD, 1.63% VSS | 1.61% VDD, 1.80% VSS | 028, sign-off |
+| Power | at the workload, macro power as the limits | 99.7 mW | 109.9 mW | 028, sign-off |
+
+Release 2.0 is signed off: the closing run 028 built it in a clean
+checkout of `25b8856`, with its GDS, DEF, netlists and SPEF byte for byte
+those of run 027, and gave **SIGNOFF PASS** with 30 checks (lock, rebuilt,
+size, placement, structure, design, grid, equivalence with the grade's
+synthesized sources, bench, frozen, coverage, macros, rtl, parasitics,
+electrical, slack, corners, crossings, LVS, routing, gate simulation,
+power, DRC, mutants, IR drop, exceptions, constrained, clocks, SDC and
+goals). At commit `ce6eedb`, which holds that run's record, `signoff run
+signoff/pbuf_1200.toml --release` gave **SIGNOFF PASS** with the release
+bars (run 029): 31 checks passed, the pending list was empty, and the record
+check found every main figure equal to `runs/signoff.csv`.
 
 Open in release 2.0, each written down in its run record:
 
@@ -411,9 +427,11 @@ sign-off, and then the release 1.2 ECO on the 1.1 layout with its checks
 list of changes), views and sign-off. The 1.0 and 1.1 sign-offs run beside
 the next release's build at 7 threads each, and the 1.2 sign-off starts when
 the 1.1 one has ended, so that no two write the record at once, and runs at
-14. Last, it runs the 1.2 GHz grade's lock, design, bench, coverage and
-mutants at 833.333 ps. It runs outside CI and took 105 minutes in run 020,
-before the grade's step was added.
+14. Last, it builds the 1.2 GHz grade from its synthesis to GDS, its ECO,
+views and own checks, compares its views with `views_2_0/MANIFEST.sha256`,
+and runs its whole sign-off at 14 threads once the 1.2 one has ended. It
+runs outside CI and took 133 minutes in run 028 (105 in run 020, before the
+grade was laid out).
 `make handoff` writes the hand-off views (GDS, DEF, database, LEF, Liberty at
 SS and FF, netlists, SPEF, standalone SDC of both modes) into `build/handoff`;
 the text views are committed in `views/` and the large ones are checked
