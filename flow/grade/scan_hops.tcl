@@ -1,0 +1,58 @@
+# Scan chain hops of a stage database: for each scan flop's SI pin, the scan
+# flop that drives it through buffers and inverters, the number of those
+# cells between, and whether both flops hang on the same clock leaf net.
+# Every hop must end at a scan flop or a port; anything else stops the
+# report.
+
+read_db $::env(RESULTS_DIR)/$::env(REPORT_DB)
+set block [ord::get_db_block]
+
+proc is_buffer { inst } {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
+set counts [dict create same 0 other 0 port 0]
+set buffers [dict create same 0 other 0 port 0]
+set histogram [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match SDF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm SI] getNet]
+  if { $net == "NULL" } {
+    utl::error FLW 780 "Scan flop [$inst getName] has no scan input."
+  }
+  set count 0
+  set driver ""
+  while { 1 } {
+    if { [llength [$net getBTerms]] > 0 } {
+      set kind port
+      break
+    }
+    set output [$net getFirstOutput]
+    if { $output == "NULL" } {
+      utl::error FLW 781 "Scan input of [$inst getName] has no driver."
+    }
+    set cell [$output getInst]
+    if { [is_buffer $cell] } {
+      incr count
+      set net [[$cell findITerm A] getNet]
+      continue
+    }
+    if { ![string match SDF* [[$cell getMaster] getName]] } {
+      utl::error FLW 782 "Scan input of [$inst getName] comes from [$cell getName], no scan flop."
+    }
+    set kind [expr { [[$cell findITerm CLK] getNet] == [[$inst findITerm CLK] getNet] ? "same" : "other" }]
+    break
+  }
+  dict incr counts $kind
+  dict incr buffers $kind $count
+  dict incr histogram "$kind $count"
+}
+foreach {kind text} {same "within one clock leaf" other "across clock leaves" port "from a scan input port"} {
+  puts [format "Scan hops %-24s %6d, %5d buffers" $text [dict get $counts $kind] [dict get $buffers $kind]]
+}
+foreach key [lsort [dict keys $histogram]] {
+  lassign $key kind count
+  puts [format "Scan hops %-6s with %d buffers %6d" $kind $count [dict get $histogram $key]]
+}
