@@ -44,6 +44,15 @@ grade-hold-classes: grade-source
 	  REPORT_DB=$(GRADE_HOLD_DB) REPORT_SDC=$(abspath $(GRADE_SRC)/constraints/func.sdc) | grep -E "^Hold (buffers|class|target)" \
 	  | tee $(GRADE_DIR)/hold_classes_$(notdir $(basename $(GRADE_HOLD_DB))).txt
 
+# Scan chain hops of a stage database: within one clock leaf or across
+# leaves, with the hold buffers on each kind
+.PHONY: grade-scan-hops
+
+grade-scan-hops: grade-source
+	set -o pipefail; $(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/scan_hops.tcl) RUN_LOG_NAME_STEM=hops_$(notdir $(basename $(GRADE_HOLD_DB))) \
+	  REPORT_DB=$(GRADE_HOLD_DB) | grep -E "^Scan hops" \
+	  | tee $(GRADE_DIR)/scan_hops_$(notdir $(basename $(GRADE_HOLD_DB))).txt
+
 # Hold slack near the limit as the flow extracts it, for the gap to the
 # sign-off's extraction
 GRADE_GAP_DB ?= 7_eco.odb
