@@ -102,6 +102,12 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
 029   release 2.0 at ce6eedb   release sign-off +2.4      0         +1.7   0        0     47,929       7,823
       (release), SIGNOFF
       PASS with --release
+030   trial on a scratch copy: sign-off timing  +2.5      0         -1.4   0        0     46,676       7,728
+      scan chains restitched
+      by clock leaf after the
+      tree; hold FAIL at one
+      port register; not in
+      release 2.0
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are

@@ -44,7 +44,8 @@ stand beside them under their releases. What stays open in release 2.0 is
 listed under Release 2.0: the core tree 1.4 ps over the planned 324.1 ps
 (the limit of 350 ps is met), 47 port registers with less than the planned
 5 ps of hold margin (all meet hold), and scan shift as the largest class of
-hold buffers.
+hold buffers, whose fix at its cause was tried after the release (run 030)
+and is not in it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -316,9 +317,14 @@ Open in release 2.0, each written down in its run record:
   clock wires (runs 026 and 027).
 - 47 port registers keep less than the planned 5 ps of hold at FF (1.7 ps
   at worst); their windows hold no more with the cells the ECO has (run 027).
-- Scan shift is now the largest class of hold buffers (2,812, 54.5%),
-  because the chains are stitched by location before the trees exist;
-  restitching after the trees was not tried.
+- Scan shift is the largest class of hold buffers (2,812, 54.5%), because
+  the chains are stitched by location before the trees exist, so 61% of
+  the chain's hops join flops on different clock leaves. A trial on a
+  scratch copy after the release (run 030, `flow/grade/scan_restitch.tcl`)
+  restitched the chains by leaf after the tree: scan-shift buffers fell to
+  1,078 and all hold buffers from 5,161 to 4,046, but one port register
+  then missed hold by 1.4 ps at FF, so the change needs its port group
+  closed again and a new closing run, and is not in release 2.0.
 - The grade's bench meets `hclk` at only five phases of `core_clk` (eight at
   1.0625 GHz), since it starts both clocks at fixed times, and the
   throughput goal of 3.07 holds for 3.0717 only at the requirement's two
