@@ -419,7 +419,10 @@ supply-pin steps, it passed 27 steps in 23 minutes 32 seconds with an empty
 HOME, at low priority beside a `make signoff` that held 8 to 14 threads. At
 `25b8856`, the commit of the closing run, it passed the same 27 steps in 14
 minutes 38 seconds, in a clean clone with an empty HOME, at low priority
-beside the closing run's release 1.0 layout, which held 8 threads.
+beside the closing run's release 1.0 layout, which held 8 threads. At
+`22af10f`, after release 2.0's records and the scan hop report, it passed
+the same 27 steps in 17 minutes 18 seconds, alone on the machine, in a clean
+clone with an empty HOME.
 
 `make signoff` rebuilds everything to GDS, runs the project's own checks
 (clock insertion and skew, Gray buses and synchronizers with the per-bus
