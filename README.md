@@ -319,7 +319,7 @@ Open in release 2.0, each written down in its run record:
   at worst); their windows hold no more with the cells the ECO has (run 027).
 - Scan shift is the largest class of hold buffers (2,812, 54.5%), because
   the chains are stitched by location before the trees exist, so 61% of
-  the chain's hops join flops on different clock leaves. A trial on a
+  the chains' hops join flops on different clock leaves. A trial on a
   scratch copy after the release (run 030, `flow/grade/scan_restitch.tcl`)
   restitched the chains by leaf after the tree: scan-shift buffers fell to
   1,078 and all hold buffers from 5,161 to 4,046, but one port register
