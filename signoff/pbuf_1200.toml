@@ -13,6 +13,14 @@ synth = "$grade/synth/pbuf.v"
 def = "$layout/7_eco.def"
 gds = "$layout/7_eco.gds"
 
+[[goal]]
+figure = "cell_area_um2"
+max = 7750
+
+[[goal]]
+figure = "power_mw"
+max = 109.89
+
 # Modes, from the grade's constraints
 [[mode]]
 name = "func"
