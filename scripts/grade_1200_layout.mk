@@ -69,3 +69,14 @@ GRADE_GAP_SIGNOFF ?= build/signoff/pbuf_1200
 
 grade-hold-gap: grade-hold-flow
 	set -o pipefail; python3 scripts/hold_gap.py $(GRADE_GAP_OUT) $(GRADE_GAP_SIGNOFF) | tee $(GRADE_DIR)/hold_gap.txt
+
+# Power of a sign-off run by group and by unit, which must add up to the
+# run's own power figure
+GRADE_POWER_SIGNOFF ?= build/signoff/pbuf_1200
+GRADE_POWER_OUT ?= $(GRADE_DIR)/power_groups.txt
+
+.PHONY: grade-power-groups
+
+grade-power-groups:
+	@mkdir -p $(dir $(GRADE_POWER_OUT))
+	set -o pipefail; python3 scripts/power_groups.py $(GRADE_POWER_SIGNOFF) --config signoff/pbuf_1200.toml | tee $(GRADE_POWER_OUT)

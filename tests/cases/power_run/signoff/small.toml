@@ -1,0 +1,2 @@
+include = ["signoff/small.limits.toml"]
+name = "small"
