@@ -80,3 +80,13 @@ GRADE_POWER_OUT ?= $(GRADE_DIR)/power_groups.txt
 grade-power-groups:
 	@mkdir -p $(dir $(GRADE_POWER_OUT))
 	set -o pipefail; python3 scripts/power_groups.py $(GRADE_POWER_SIGNOFF) --config signoff/pbuf_1200.toml | tee $(GRADE_POWER_OUT)
+
+# Hold buffers of the routed grade against release 2.1's budget: 4,100 at
+# most, with scan shift not the largest class
+GRADE_BUDGET_DB ?= 7_eco.odb
+
+.PHONY: grade-hold-budget
+
+grade-hold-budget:
+	$(MAKE) --no-print-directory grade-hold-classes GRADE_HOLD_DB=$(GRADE_BUDGET_DB)
+	python3 scripts/hold_budget.py $(GRADE_DIR)/hold_classes_$(basename $(GRADE_BUDGET_DB)).txt
