@@ -90,3 +90,20 @@ GRADE_BUDGET_DB ?= 7_eco.odb
 grade-hold-budget:
 	$(MAKE) --no-print-directory grade-hold-classes GRADE_HOLD_DB=$(GRADE_BUDGET_DB)
 	python3 scripts/hold_budget.py $(GRADE_DIR)/hold_classes_$(basename $(GRADE_BUDGET_DB)).txt
+
+# Hold slack of every end in both modes at every corner of a sign-off run,
+# against release 2.1's margin of 5 ps
+GRADE_MARGIN_SIGNOFF ?= build/signoff/pbuf_1200
+
+.PHONY: grade-hold-margin
+
+grade-hold-margin:
+	python3 scripts/hold_margin.py $(GRADE_MARGIN_SIGNOFF) --min-ps 5
+
+# Tests of the power split and of the hold budget and margin checks, with
+# their failing cases
+.PHONY: grade-checks-unit
+
+grade-checks-unit:
+	@echo "grade-checks-unit: power groups, hold budget and hold margin"
+	$(PYTEST) -q tests/test_power_groups.py tests/test_hold_budget.py tests/test_hold_margin.py
