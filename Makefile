@@ -66,13 +66,17 @@ help:
 	@echo "make grade-handoff, grade-checks  its views in build/handoff_2_0 and its own checks"
 	@echo "make grade-port-window, grade-hold-classes, grade-hold-gap  its port windows and hold reports"
 	@echo "make grade-picture the routed grade and one channel's port group"
+	@echo "make grade-power-groups  power of a sign-off run (GRADE_POWER_SIGNOFF) by group and by unit"
+	@echo "make grade-hold-budget, grade-hold-margin  hold buffers of the routed grade against 4,100,"
+	@echo "                  and every end's hold slack of a sign-off run (GRADE_MARGIN_SIGNOFF) against 5 ps"
 
 # What CI runs. The two placements and their early sign-off runs take the
 # longest, so they are listed first.
 CI_STEPS := tools-check unit place grade-place-check function early grade-early \
   scan-flush-placed equiv-placed grade-scan-flush-placed grade-equiv-placed \
   reset-check port-reset port-reset-bad supply-pins-unit supply-pins-bad sequence-wrap exceptions-check \
-  eco-unit eco-function eco-early eco12-unit eco12-function eco12-early grade-bench-check grade-bench-check-bad grade-function
+  eco-unit eco-function eco-early eco12-unit eco12-function eco12-early grade-bench-check grade-bench-check-bad grade-function \
+  grade-checks-unit
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
