@@ -17,9 +17,10 @@ gds = "$layout/7_eco.gds"
 figure = "cell_area_um2"
 max = 7750
 
+# Power no higher than release 2.0's at the same workload (run 028)
 [[goal]]
 figure = "power_mw"
-max = 109.89
+max = 109.8935
 
 # Modes, from the grade's constraints
 [[mode]]
