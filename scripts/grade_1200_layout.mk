@@ -14,40 +14,40 @@ grade-final: grade-route
 # check, the scan flush through every chain, the floorplan and scan check,
 # pin orders against release 1.2's and the exceptions page, and the supply
 # pins against release 1.2's abstract
-GRADE_VIEWS := views_2_0
+GRADE_VIEWS := views_2_1
 GRADE_ROUTED = $(abspath $(GRADE_LAYOUT_WORK))/results/asap7/pbuf/base/7_eco
 
 .PHONY: grade-checks grade-handoff grade-handoff-update grade-handoff-check
 
 grade-checks: grade-source
 	@test -f $(GRADE_ROUTED).odb || { echo "grade-checks: no routed grade, run make grade-eco first"; exit 1; }
-	$(GRADE_COPY) own-checks CHECKS_DB=$(GRADE_ROUTED).odb CHECKS_SPEF=$(GRADE_ROUTED).spef CHECKS_DIR=$(abspath build/own_checks_2_0)
-	$(GRADE_COPY) own-checks-report CHECKS_DB=$(GRADE_ROUTED).odb CHECKS_DIR=$(abspath build/own_checks_2_0) \
-	  OWN_REPORT=$(abspath reports/own_checks_2_0.txt) OWN_CHECKOUT=$(shell git describe --always --dirty)
-	sed -i 's#$(CURDIR)/##g' reports/own_checks_2_0.txt
+	$(GRADE_COPY) own-checks CHECKS_DB=$(GRADE_ROUTED).odb CHECKS_SPEF=$(GRADE_ROUTED).spef CHECKS_DIR=$(abspath build/own_checks_2_1)
+	$(GRADE_COPY) own-checks-report CHECKS_DB=$(GRADE_ROUTED).odb CHECKS_DIR=$(abspath build/own_checks_2_1) \
+	  OWN_REPORT=$(abspath reports/own_checks_2_1.txt) OWN_CHECKOUT=$(shell git describe --always --dirty)
+	sed -i 's#$(CURDIR)/##g' reports/own_checks_2_1.txt
 	$(GRADE_COPY) gray-report GRAY_DB=$(GRADE_ROUTED).odb GRAY_SPEF_SS=$(GRADE_ROUTED).spef \
-	  GRAY_DIR=$(abspath build/gray_report_2_0) GRAY_REPORT=$(abspath $(GRADE_VIEWS)/gray_buses.rst) GRAY_ROOT=$(CURDIR)
-	$(GRADE_COPY) reset-check SIM_CHECKS_DIR=$(abspath build/sim_checks_2_0)
-	$(GRADE_COPY) scan-flush NETLIST=$(GRADE_ROUTED).v SIM_CHECKS_DIR=$(abspath build/sim_checks_2_0)
-	$(GRADE_COPY) scan-flush-bad NETLIST=$(GRADE_ROUTED).v SIM_CHECKS_DIR=$(abspath build/sim_checks_2_0)
+	  GRAY_DIR=$(abspath build/gray_report_2_1) GRAY_REPORT=$(abspath $(GRADE_VIEWS)/gray_buses.rst) GRAY_ROOT=$(CURDIR)
+	$(GRADE_COPY) reset-check SIM_CHECKS_DIR=$(abspath build/sim_checks_2_1)
+	$(GRADE_COPY) scan-flush NETLIST=$(GRADE_ROUTED).v SIM_CHECKS_DIR=$(abspath build/sim_checks_2_1)
+	$(GRADE_COPY) scan-flush-bad NETLIST=$(GRADE_ROUTED).v SIM_CHECKS_DIR=$(abspath build/sim_checks_2_1)
 	python3 $(GRADE_SRC)/scripts/check_floorplan.py --def $(GRADE_ROUTED).def --config $(GRADE_SRC)/flow/config.mk
 	$(GRADE_COPY) views-check PINS_DEF=$(GRADE_ROUTED).def PINS_DIR=$(abspath views_1_2/pins) EXCEPTIONS_DOC=$(abspath doc/exceptions.rst)
-	$(MAKE) --no-print-directory supply-pins SUPPLY_LEF=build/handoff_2_0/pbuf.lef
+	$(MAKE) --no-print-directory supply-pins SUPPLY_LEF=build/handoff_2_1/pbuf.lef
 
-# Hand-off views of the routed grade, against views_2_0/MANIFEST.sha256
+# Hand-off views of the routed grade, against views_2_1/MANIFEST.sha256
 grade-handoff: grade-source
-	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(GRADE_ROUTED).odb HANDOFF_DIR=build/handoff_2_0 \
+	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(GRADE_ROUTED).odb HANDOFF_DIR=build/handoff_2_1 \
 	  HANDOFF_SDC_DIR=$(abspath $(GRADE_SRC)/constraints) HANDOFF_MANIFEST=$(GRADE_VIEWS)/MANIFEST.sha256 \
 	  HANDOFF_SDC_SOURCE='constraints/$$$$mode.sdc with eco/2_constraints.patch and grade_1200/2_constraints.patch' \
 	  HANDOFF_SDC_PATHS="constraints eco/2_constraints.patch grade_1200/2_constraints.patch"
 
 grade-handoff-update:
-	$(MAKE) --no-print-directory handoff-update HANDOFF_DIR=build/handoff_2_0 HANDOFF_VIEWS=$(GRADE_VIEWS)
-	python3 scripts/pin_order.py write build/handoff_2_0/pbuf.def $(GRADE_VIEWS)/pins
+	$(MAKE) --no-print-directory handoff-update HANDOFF_DIR=build/handoff_2_1 HANDOFF_VIEWS=$(GRADE_VIEWS)
+	python3 scripts/pin_order.py write build/handoff_2_1/pbuf.def $(GRADE_VIEWS)/pins
 	diff -r views_1_2/pins $(GRADE_VIEWS)/pins && echo "grade-handoff-update: pin orders equal release 1.2's"
 
 grade-handoff-check:
-	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff_2_0 HANDOFF_MANIFEST=$(GRADE_VIEWS)/MANIFEST.sha256
+	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff_2_1 HANDOFF_MANIFEST=$(GRADE_VIEWS)/MANIFEST.sha256
 
 # Pictures of the routed grade: the die, and one channel's port group with its
 # ready buffering, delay cells and clock branch marked
