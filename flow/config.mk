@@ -49,11 +49,11 @@ export MACRO_ROWS_HALO_Y    = 2
 
 # Power grid, then the scan swap
 export PDN_TCL      = $(PBUF_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(PBUF_FLOW)/scan.tcl
+export POST_PDN_TCL = $(PBUF_FLOW)/scan_swap.tcl
 
 # Placement, with the scan chains stitched after global placement
 export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(PBUF_FLOW)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(PBUF_FLOW)/scan_stitch.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

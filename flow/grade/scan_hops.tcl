@@ -4,12 +4,9 @@
 # Every hop must end at a scan flop or a port; anything else stops the
 # report.
 
+source [file join [file dirname [file normalize [info script]]] .. scan_procs.tcl]
 read_db $::env(RESULTS_DIR)/$::env(REPORT_DB)
 set block [ord::get_db_block]
-
-proc is_buffer { inst } {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
-}
 
 set counts [dict create same 0 other 0 port 0]
 set buffers [dict create same 0 other 0 port 0]
@@ -18,33 +15,7 @@ foreach inst [$block getInsts] {
   if { ![string match SDF* [[$inst getMaster] getName]] } {
     continue
   }
-  set net [[$inst findITerm SI] getNet]
-  if { $net == "NULL" } {
-    utl::error FLW 780 "Scan flop [$inst getName] has no scan input."
-  }
-  set count 0
-  set driver ""
-  while { 1 } {
-    if { [llength [$net getBTerms]] > 0 } {
-      set kind port
-      break
-    }
-    set output [$net getFirstOutput]
-    if { $output == "NULL" } {
-      utl::error FLW 781 "Scan input of [$inst getName] has no driver."
-    }
-    set cell [$output getInst]
-    if { [is_buffer $cell] } {
-      incr count
-      set net [[$cell findITerm A] getNet]
-      continue
-    }
-    if { ![string match SDF* [[$cell getMaster] getName]] } {
-      utl::error FLW 782 "Scan input of [$inst getName] comes from [$cell getName], no scan flop."
-    }
-    set kind [expr { [[$cell findITerm CLK] getNet] == [[$inst findITerm CLK] getNet] ? "same" : "other" }]
-    break
-  }
+  lassign [scan_hop $inst] kind count
   dict incr counts $kind
   dict incr buffers $kind $count
   dict incr histogram "$kind $count"
