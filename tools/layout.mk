@@ -54,7 +54,8 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.v
 # stage headings, and only its settings count, not its comments.
 LAYOUT_HOOKS := floorplan.tcl:2_1_floorplan \
   macros.tcl:2_2_floorplan_macro pins.tcl:2_2_floorplan_macro \
-  pdn.tcl:2_4_floorplan_pdn scan.tcl:2_4_floorplan_pdn \
+  pdn.tcl:2_4_floorplan_pdn scan_procs.tcl:2_4_floorplan_pdn scan_swap.tcl:2_4_floorplan_pdn \
+  scan_stitch.tcl:3_3_place_gp \
   cts.tcl:4_1_cts port_buffer.tcl:4_1_cts post_cts.tcl:4_1_cts \
   modes.tcl:4_1_cts route.tcl:5_1_grt final.tcl:6_1_fill
 LAYOUT_CONFIG_HEADINGS := Clock tree|Global routing|Detailed routing|Finishing
