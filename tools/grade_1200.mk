@@ -20,18 +20,55 @@ grade-place-report: grade-source
 	set -o pipefail; python3 scripts/place_report.py $(GRADE_REPORT_DIR) --sdc $(GRADE_SRC)/constraints/func.sdc | tee $(GRADE_REPORT_DIR).txt
 
 # The ready paths of every port register, longest at SS and shortest at both
-# corners, with each register's clock lateness over the mean arrival
+# corners, with each register's clock lateness over the mean arrival. With
+# GRADE_WINDOW_SIGNOFF naming a sign-off folder, each corner is timed in a
+# session of its own on that sign-off's layout, libraries and parasitics, and
+# compared with its slack. Those sessions run in OpenROAD: laypnr 0.25.0 on
+# 7_eco.odb with the same parasitics drove the input ports faster and gave
+# the hold of u_slice[0].u_unit.cell_out 1.9 ps under the sign-off's.
 GRADE_WINDOW_DB ?= 6_final.odb
 GRADE_WINDOW_SPEF ?= $(GRADE_LAYOUT_WORK)/results/asap7/pbuf/base/6_final.spef
 GRADE_WINDOW_DIR ?= $(GRADE_DIR)/port_window
+GRADE_WINDOW_SIGNOFF ?=
+GRADE_WINDOW_LIBERTY ?= $(GRADE_WINDOW_SIGNOFF)/liberty
+GRADE_WINDOW_RUN = $(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/port_window.tcl) \
+  REPORT_SDC=$(abspath $(GRADE_SRC)/constraints/func.sdc) REPORT_OUT=$(abspath $(GRADE_WINDOW_DIR))
+GRADE_WINDOW_STEM = window_$(notdir $(basename $(GRADE_WINDOW_DB)))
+GRADE_WINDOW_CORNER = $(GRADE_WINDOW_RUN) OPENROAD_EXE=$(shell command -v openroad) \
+  REPORT_DB=$(abspath $(GRADE_WINDOW_SIGNOFF)/layout/final.odb) REPORT_LIBRARY_ROOT=$(abspath $(GRADE_WINDOW_LIBERTY))
 
 .PHONY: grade-port-window
 
 grade-port-window: grade-source
-	$(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/port_window.tcl) RUN_LOG_NAME_STEM=window_$(notdir $(basename $(GRADE_WINDOW_DB))) \
-	  REPORT_DB=$(GRADE_WINDOW_DB) REPORT_SDC=$(abspath $(GRADE_SRC)/constraints/func.sdc) REPORT_OUT=$(abspath $(GRADE_WINDOW_DIR)) \
-	  REPORT_SPEF=$(GRADE_WINDOW_SPEF) > /dev/null
+	rm -rf $(GRADE_WINDOW_DIR)
+ifeq ($(GRADE_WINDOW_SIGNOFF),)
+	$(GRADE_WINDOW_RUN) RUN_LOG_NAME_STEM=$(GRADE_WINDOW_STEM) REPORT_DB=$(GRADE_WINDOW_DB) REPORT_SPEF=$(GRADE_WINDOW_SPEF) > /dev/null
 	set -o pipefail; python3 scripts/port_window.py $(GRADE_WINDOW_DIR) | tee $(GRADE_WINDOW_DIR).txt
+else
+	$(GRADE_WINDOW_CORNER) RUN_LOG_NAME_STEM=$(notdir $(GRADE_WINDOW_DIR))_SS REPORT_CORNER=slow \
+	  REPORT_SPEF=$(abspath $(GRADE_WINDOW_SIGNOFF)/parasitics/SS.spef) > /dev/null
+	$(GRADE_WINDOW_CORNER) RUN_LOG_NAME_STEM=$(notdir $(GRADE_WINDOW_DIR))_FF REPORT_CORNER=fast \
+	  REPORT_SPEF=$(abspath $(GRADE_WINDOW_SIGNOFF)/parasitics/FF.spef) > /dev/null
+	set -o pipefail; python3 scripts/port_window.py $(GRADE_WINDOW_DIR) --signoff $(GRADE_WINDOW_SIGNOFF)/timing/func \
+	  --command "make grade-port-window GRADE_WINDOW_SIGNOFF=$(GRADE_WINDOW_SIGNOFF)$(if $(filter-out $(GRADE_WINDOW_SIGNOFF)/liberty,$(GRADE_WINDOW_LIBERTY)), GRADE_WINDOW_LIBERTY=$(GRADE_WINDOW_LIBERTY))" \
+	  | tee $(GRADE_WINDOW_DIR).txt
+endif
+
+# The port window must fail on a report with one path cut short
+GRADE_WINDOW_BAD_DIR = $(GRADE_DIR)/port_window_bad
+
+.PHONY: grade-port-window-bad
+
+grade-port-window-bad:
+	@test -f $(GRADE_WINDOW_DIR)/max_1.txt || { echo "grade-port-window-bad: FAILED, no report in $(GRADE_WINDOW_DIR), run make grade-port-window first"; exit 1; }
+	@rm -rf $(GRADE_WINDOW_BAD_DIR); cp -r $(GRADE_WINDOW_DIR) $(GRADE_WINDOW_BAD_DIR)
+	@python3 -c 'import sys; text = open(sys.argv[1]).read(); head, first, rest = text.partition("data arrival time"); \
+	  sys.exit("grade-port-window-bad: no path to cut") if not first else None; \
+	  open(sys.argv[1], "w").write(head + first + "\n\n" + rest[rest.find("Startpoint: "):])' $(GRADE_WINDOW_BAD_DIR)/max_1.txt
+	@echo "grade-port-window-bad: the first path of $(GRADE_WINDOW_BAD_DIR)/max_1.txt cut after its data arrival"
+	@if python3 scripts/port_window.py $(GRADE_WINDOW_BAD_DIR) > $(GRADE_WINDOW_BAD_DIR).log 2>&1; then \
+	  echo "grade-port-window-bad: the report passed with a path cut short"; exit 1; \
+	else grep "FAILED" $(GRADE_WINDOW_BAD_DIR).log | sed 's/^/grade-port-window-bad: failed as it should: /'; fi
 
 # Hold buffers of a grade database by class: scan shift, ports, crossings
 # and functional paths
