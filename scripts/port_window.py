@@ -106,7 +106,7 @@ def main():
     args = parser.parse_args()
 
     if args.command:
-        print(f"Made by: {args.command}")
+        print(f"# Port window of the grade's ready inputs, written by {args.command}")
     rows = []
     for slice_index in range(4):
         files = {kind: args.folder / f"{kind}_{slice_index}.txt" for kind in ("max", "min_slow", "min_fast")}
