@@ -63,6 +63,7 @@ help:
 	@echo "make grade-equiv-placed-bad  the grade's equivalence check on a changed netlist, which must fail (outside CI)"
 	@echo "make grade-cts    its clock trees and the own checks on them; make grade-place-report its timing"
 	@echo "make grade-final  its routing and finishing; make grade-eco its ECO, written as 7_eco"
+	@echo "make grade-eco-signoff  its second ECO round on the sign-off's extraction, written as 8_eco"
 	@echo "make grade-handoff, grade-checks  its views in build/handoff_2_1 and its own checks"
 	@echo "make grade-port-window, grade-hold-classes, grade-hold-gap  its port windows and hold reports"
 	@echo "make grade-picture the routed grade and one channel's port group"
@@ -199,6 +200,7 @@ build-2-1:
 	$(MAKE) --no-print-directory grade-bench-check
 	$(MAKE) --no-print-directory grade-final
 	$(MAKE) --no-print-directory grade-eco
+	$(MAKE) --no-print-directory grade-eco-signoff
 	$(MAKE) --no-print-directory grade-handoff
 	$(MAKE) --no-print-directory grade-handoff-check
 	$(MAKE) --no-print-directory grade-checks

@@ -15,12 +15,12 @@ grade-final: grade-route
 # pin orders against release 1.2's and the exceptions page, and the supply
 # pins against release 1.2's abstract
 GRADE_VIEWS := views_2_1
-GRADE_ROUTED = $(abspath $(GRADE_LAYOUT_WORK))/results/asap7/pbuf/base/7_eco
+GRADE_ROUTED = $(abspath $(GRADE_LAYOUT_WORK))/results/asap7/pbuf/base/8_eco
 
 .PHONY: grade-checks grade-handoff grade-handoff-update grade-handoff-check
 
 grade-checks: grade-source
-	@test -f $(GRADE_ROUTED).odb || { echo "grade-checks: no routed grade, run make grade-eco first"; exit 1; }
+	@test -f $(GRADE_ROUTED).odb || { echo "grade-checks: no routed grade, run make grade-eco-signoff first"; exit 1; }
 	$(GRADE_COPY) own-checks CHECKS_DB=$(GRADE_ROUTED).odb CHECKS_SPEF=$(GRADE_ROUTED).spef CHECKS_DIR=$(abspath build/own_checks_2_1)
 	$(GRADE_COPY) own-checks-report CHECKS_DB=$(GRADE_ROUTED).odb CHECKS_DIR=$(abspath build/own_checks_2_1) \
 	  OWN_REPORT=$(abspath reports/own_checks_2_1.txt) OWN_CHECKOUT=$(shell git describe --always --dirty)
@@ -51,7 +51,7 @@ grade-handoff-check:
 
 # Pictures of the routed grade: the die, and one channel's port group with its
 # ready buffering, delay cells and clock branch marked
-GRADE_PICTURE_DEF ?= build/grade_1200/flow/results/asap7/pbuf/base/7_eco.def
+GRADE_PICTURE_DEF ?= build/grade_1200/flow/results/asap7/pbuf/base/8_eco.def
 GRADE_PICTURE_DIR ?= build/grade_1200/pictures
 GRADE_PICTURE_CHANNEL ?= 3
 
@@ -83,7 +83,7 @@ grade-power-groups:
 
 # Hold buffers of the routed grade against release 2.1's budget: 4,100 at
 # most, with scan shift not the largest class
-GRADE_BUDGET_DB ?= 7_eco.odb
+GRADE_BUDGET_DB ?= 8_eco.odb
 
 .PHONY: grade-hold-budget
 

@@ -5,13 +5,14 @@ design = "$grade/design.json"
 [vars]
 grade = "build/grade_1200"
 layout = "$grade/flow/results/asap7/pbuf/base"
+stage = "8_eco"
 
-# Release 2.0, the 1.2 GHz speed grade: the release 1.2 sources with the
-# grade's patches, built anew from synthesis
+# Release 2.1, the 1.2 GHz speed grade: the release 1.2 sources with the
+# grade's patches, built anew from synthesis, after its second ECO round
 [files]
 synth = "$grade/synth/pbuf.v"
-def = "$layout/7_eco.def"
-gds = "$layout/7_eco.gds"
+def = "$layout/$stage.def"
+gds = "$layout/$stage.gds"
 
 [[goal]]
 figure = "cell_area_um2"

@@ -2,27 +2,44 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+set eco_input $::env(PBUF_ECO_INPUT)
+set eco_output $::env(PBUF_ECO_OUTPUT)
+read_db $::env(RESULTS_DIR)/$eco_input.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(NUM_CORES)
 source $::env(PBUF_PORT_BUFFER_TCL)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Time the routed wires as the flow extracted them, then the constraints, so
-# that port budgets count from the mean arrival on those wires
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Time the routed wires as the flow extracted them, or as the sign-off
+# extracted them at each corner, then the constraints, so that port budgets
+# count from the mean arrival on those wires
+if { [env_var_exists_and_non_empty PBUF_ECO_SPEF_SLOW] } {
+  read_spef -corner slow $::env(PBUF_ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(PBUF_ECO_SPEF_FAST)
+} else {
+  read_spef $::env(RESULTS_DIR)/$eco_input.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(PBUF_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Targets in ps, the sign-off's 5 ps less the least gap by which the
-# sign-off read hold above the flow on the ready paths of the first routed
-# grade; setup keeps its own floor
-set ::hold_target [dict create fast $::env(PBUF_WINDOW_HOLD_FAST) slow $::env(PBUF_WINDOW_HOLD_SLOW)]
-set setup_floor $::env(PBUF_WINDOW_SETUP_FLOOR)
+# Targets in ps. On the flow's wires they are the sign-off's 5 ps less the
+# least gap by which the sign-off read hold above the flow on the ready
+# paths of the first routed grade, and setup keeps its own floor. On the
+# sign-off's wires every end is held to the sign-off's figures with a small
+# margin, and no delay cell may take setup below that floor.
+if { [env_var_exists_and_non_empty PBUF_ECO_SPEF_SLOW] } {
+  set margin_target $::env(PBUF_SIGNOFF_ECO_HOLD)
+  set ::hold_target [dict create fast $margin_target slow $margin_target]
+  set setup_floor $::env(PBUF_SIGNOFF_ECO_SETUP_FLOOR)
+  set rescue_floor $setup_floor
+} else {
+  set ::hold_target [dict create fast $::env(PBUF_WINDOW_HOLD_FAST) slow $::env(PBUF_WINDOW_HOLD_SLOW)]
+  set setup_floor $::env(PBUF_WINDOW_SETUP_FLOOR)
+  set rescue_floor $::env(PBUF_WINDOW_RESCUE_FLOOR)
+}
 set delay_cells $::env(PBUF_WINDOW_DELAY_CELLS)
-set rescue_floor $::env(PBUF_WINDOW_RESCUE_FLOOR)
 set swap_limit $::env(PBUF_WINDOW_SWAP_LIMIT)
 report_worst_slack -min
 report_worst_slack -max
@@ -92,7 +109,7 @@ set touched [dict create]
 # the strongest of its kind gets a buffer for the half of its loads farthest
 # from it.
 unset_case_analysis [get_ports {scan_clk scan_en scan_mode}]
-set slew_report $::env(REPORTS_DIR)/7_eco_slew_before.rpt
+set slew_report $::env(REPORTS_DIR)/${eco_output}_slew_before.rpt
 report_check_types -max_slew -violators > $slew_report
 set drivers [dict create]
 set file [open $slew_report]
@@ -361,7 +378,7 @@ foreach name [dict keys $touched] {
 }
 puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/${eco_output}_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -369,15 +386,15 @@ check_placement
 
 # Write the database and its views. Extraction drops the router's patches,
 # so they are written before it.
-write_db $::env(RESULTS_DIR)/7_eco.odb
-write_def $::env(RESULTS_DIR)/7_eco.def
-write_verilog $::env(RESULTS_DIR)/7_eco.v
+write_db $::env(RESULTS_DIR)/$eco_output.odb
+write_def $::env(RESULTS_DIR)/$eco_output.def
+write_verilog $::env(RESULTS_DIR)/$eco_output.v
 
 # Extract the wires, then report slack and slew on them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_eco.spef
-read_spef $::env(RESULTS_DIR)/7_eco.spef
+write_spef $::env(RESULTS_DIR)/$eco_output.spef
+read_spef $::env(RESULTS_DIR)/$eco_output.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
