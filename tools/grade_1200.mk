@@ -90,6 +90,22 @@ grade-scan-hops: grade-source
 	  REPORT_DB=$(GRADE_HOLD_DB) | grep -E "^Scan hops" \
 	  | tee $(GRADE_DIR)/scan_hops_$(notdir $(basename $(GRADE_HOLD_DB))).txt
 
+# Scan chain table of a routed database, read from each scan input through
+# the flops' scan inputs and outputs: ports, domain, flops, clock leaves and
+# the hops within one leaf. A chain that misses its scan output or visits a
+# flop twice stops the table.
+GRADE_CHAIN_DB ?= 8_eco.odb
+GRADE_CHAIN_TABLE = $(GRADE_DIR)/chain_table_$(notdir $(basename $(GRADE_CHAIN_DB))).txt
+
+.PHONY: grade-chain-table
+
+grade-chain-table: grade-source
+	@test -f $(GRADE_RESULTS)/$(GRADE_CHAIN_DB) || { echo "grade-chain-table: no $(GRADE_CHAIN_DB) in $(GRADE_RESULTS)"; exit 1; }
+	rm -f $(GRADE_CHAIN_TABLE)
+	set -o pipefail; $(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/chain_table.tcl) RUN_LOG_NAME_STEM=chains_$(notdir $(basename $(GRADE_CHAIN_DB))) \
+	  REPORT_DB=$(GRADE_CHAIN_DB) REPORT_OUT=$(abspath $(GRADE_CHAIN_TABLE)) | grep -E "^Scan chains|ERROR"
+	cat $(GRADE_CHAIN_TABLE)
+
 # Hold slack near the limit as the flow extracts it, for the gap to the
 # sign-off's extraction
 GRADE_GAP_DB ?= 7_eco.odb
