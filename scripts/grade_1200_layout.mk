@@ -50,7 +50,8 @@ grade-handoff-check:
 	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff_2_1 HANDOFF_MANIFEST=$(GRADE_VIEWS)/MANIFEST.sha256
 
 # Pictures of the routed grade: the die, and one channel's port group with its
-# ready buffering, delay cells and clock branch marked
+# ready fan-out to the select cells, delay cells and clock leaves marked
+# (pbuf_2_1_routed.png, pbuf_2_1_port_group.png)
 GRADE_PICTURE_DEF ?= build/grade_1200/flow/results/asap7/pbuf/base/8_eco.def
 GRADE_PICTURE_DIR ?= build/grade_1200/pictures
 GRADE_PICTURE_CHANNEL ?= 3
@@ -59,7 +60,7 @@ GRADE_PICTURE_CHANNEL ?= 3
 
 grade-picture:
 	@test -f $(GRADE_PICTURE_DEF) || { echo "grade-picture: no routed grade at $(GRADE_PICTURE_DEF)"; exit 1; }
-	QT_QPA_PLATFORM=offscreen openroad -python -exit flow/grade/picture.py \
+	QT_QPA_PLATFORM=offscreen openroad -threads 4 -python -exit flow/grade/picture.py \
 	  $(GRADE_PICTURE_DEF) $(GRADE_PICTURE_DIR) --channel $(GRADE_PICTURE_CHANNEL)
 
 # The gap between the flow's hold slacks and a sign-off run's, end by end

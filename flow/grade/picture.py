@@ -59,29 +59,61 @@ if not registers:
 print(f"Found {len(registers)} port registers of channel {channel}")
 
 # Walk from the ready pin through buffers and inverters to the first logic
-# gates
+# gates, which are the registers' select cells
 port = block.findBTerm(f"ch{channel}_ready")
 if port is None or port.getNet() is None:
     fail(f"{args.layout} has no connected port ch{channel}_ready")
 pin_box = union((pin.getBBox().xMin(), pin.getBBox().yMin(), pin.getBBox().xMax(), pin.getBBox().yMax())
                 for pin in port.getBPins())
-tree, reached, pending = [], set(), [port.getNet()]
+tree, select_cells, reached, pending = [], [], set(), [port.getNet()]
 while pending:
     net = pending.pop()
     for iterm in net.getITerms():
         inst = iterm.getInst()
         if not iterm.isInputSignal() or inst.getName() in reached:
             continue
+        reached.add(inst.getName())
         if re.match(r"(BUF|INV)", inst.getMaster().getName()):
-            reached.add(inst.getName())
             tree.append(inst)
             pending += [output.getNet() for output in inst.getITerms()
                         if output.isOutputSignal() and output.getNet() is not None]
+        else:
+            select_cells.append(inst)
 ready_buffers = [inst for inst in tree if not inst.getName().startswith("window_")]
 if not ready_buffers:
     fail(f"{args.layout} has no buffer or inverter on ch{channel}_ready")
 print(f"Found {len(ready_buffers)} ready buffers and inverters, "
       f"and {len(tree) - len(ready_buffers)} delay cells, on ch{channel}_ready")
+
+# Count the select cells that drive a port register, directly or through
+# delay cells and other buffers
+register_names = {inst.getName() for inst in registers}
+
+
+def drives_register(inst):
+    pending, seen = [inst], set()
+    while pending:
+        driver = pending.pop()
+        for output in driver.getITerms():
+            if not output.isOutputSignal() or output.getNet() is None:
+                continue
+            for load in output.getNet().getITerms():
+                cell = load.getInst()
+                if not load.isInputSignal() or cell.getName() in seen:
+                    continue
+                seen.add(cell.getName())
+                if cell.getName() in register_names:
+                    return True
+                if re.match(r"(BUF|INV)", cell.getMaster().getName()):
+                    pending.append(cell)
+    return False
+
+
+selecting = [inst for inst in select_cells if drives_register(inst)]
+if not selecting:
+    fail(f"no cell on ch{channel}_ready drives a port register of channel {channel}")
+print(f"Found {len(select_cells)} logic cells at the end of the ready fan-out, "
+      f"{len(selecting)} of them driving port registers")
 
 # Find the leaf clock buffers that drive the registers' CLK pins
 clock_nets, leaf_buffers = [], []
@@ -123,17 +155,16 @@ def wire_shapes(net):
 
 clock_shapes = [shape for net in clock_nets for shape in wire_shapes(net)]
 
-# Collect the ready nets that feed the buffering, and leave out the nets that
-# reach only logic gates, whose wires would cover the close-up
-ready_nets = [net for net in [port.getNet()] + [iterm.getNet() for inst in tree for iterm in inst.getITerms()
-                                                if iterm.isOutputSignal() and iterm.getNet() is not None]
-              if any(load.getInst().getName() in reached for load in net.getITerms() if load.isInputSignal())]
+# Collect the ready nets from the pin to the select cells
+ready_nets = [port.getNet()] + [iterm.getNet() for inst in tree for iterm in inst.getITerms()
+                                if iterm.isOutputSignal() and iterm.getNet() is not None]
 ready_shapes = [shape for net in ready_nets if net.getWire() is not None for shape in wire_shapes(net)]
 
 # Frame the port group, its ready buffering and its leaf clock buffers out to
 # the east edge of the die
 die = block.getDieArea()
-frame = union([bbox(inst) for inst in registers + tree + leaf_buffers] + [pin_box], block.micronsToDbu(1.5))
+frame = union([bbox(inst) for inst in registers + tree + select_cells + leaf_buffers] + [pin_box],
+              block.micronsToDbu(1.5))
 frame = (max(frame[0], die.xMin()), max(frame[1], die.yMin()), die.xMax(), min(frame[3], die.yMax()))
 
 
@@ -191,7 +222,7 @@ def finish(command, fade, marks, picture):
     subprocess.run(command, check=True)
 
 
-register_colour, ready_colour, delay_colour = "blue", "darkorange", "magenta"
+register_colour, ready_colour, select_colour, delay_colour = "blue", "darkorange", "#00c8ff", "magenta"
 clock_colour, pin_colour = "#00a000", "red"
 
 with tempfile.TemporaryDirectory() as scratch:
@@ -215,30 +246,41 @@ with tempfile.TemporaryDirectory() as scratch:
                        f"rectangle {whole.x(frame[0]) - 178:.0f},{whole.y(frame[3]) - 1:.0f} "
                        f"{whole.x(frame[0]) - 6:.0f},{whole.y(frame[3]) + 21:.0f}"]
     whole.text(whole.x(frame[0]) - 172, whole.y(frame[3]) + 1, f"channel {channel} port group")
-    whole_picture = os.path.join(args.out_dir, "pbuf_2_0_routed.png")
+
+    # Name the layout below the die
+    die_pixels_y = round(microns(die.dy()) / die_resolution)
+    caption = (f"pbuf_1200 routed die, {microns(die.dx()):.2f} x {microns(die.dy()):.2f} um, "
+               f"signal and clock wires, from {os.path.basename(args.layout)}")
+    whole.commands += ["-background", "white", "-gravity", "south", "-splice", "0x30", "-gravity", "northwest"]
+    whole.text(12, die_pixels_y + 6, caption)
+    whole_picture = os.path.join(args.out_dir, "pbuf_2_1_routed.png")
     finish(["convert", die_plain], 25, whole.commands, whole_picture)
     print(f"Wrote {whole_picture}, the die of {microns(die.dx()):.2f} x {microns(die.dy()):.2f} um "
           f"at {die_resolution:.3f} um a pixel with its signal and clock wires and the frame of the close-up")
 
-    # Draw the cells of the close-up at about 1200 pixels along its long edge
+    # Draw the cells of the close-up at about 1600 pixels along its long edge
     width, height = microns(frame[2] - frame[0]), microns(frame[3] - frame[1])
-    resolution = max(width, height) / 1200.0
+    resolution = max(width, height) / 1600.0
     pixels_x, pixels_y = round(width / resolution), round(height / resolution)
     print(f"Drawing the close-up, {width:.1f} x {height:.1f} um at {resolution * 1000:.1f} nm a pixel")
     close_plain = os.path.join(scratch, "close.png")
     save_plain(close_plain, frame, resolution, ())
 
-    # Draw the clock wires under the cells, then mark the cells and the pin
+    # Draw the clock wires and the select cells under the ready wires, so that
+    # the wires into the select cells stay in sight, then mark the other cells
+    # and the pin
     close = Canvas(frame, resolution)
     for is_via, bounds in clock_shapes:
         if is_via:
             close.box(bounds, clock_colour, "black", least=5)
         else:
             close.box(bounds, clock_colour, least=3)
+    for inst in select_cells:
+        close.box(bbox(inst), select_colour, "black", least=8)
+    for inst in registers:
+        close.box(bbox(inst), "none", register_colour)
     for _, bounds in ready_shapes:
         close.box(bounds, ready_colour, least=2)
-    for inst in registers:
-        close.box(bbox(inst), "none", register_colour, line=2)
     for inst in ready_buffers:
         close.box(bbox(inst), ready_colour, "black", least=7)
     for inst in framed_delay_cells:
@@ -254,29 +296,37 @@ with tempfile.TemporaryDirectory() as scratch:
                        f"rectangle {pin_x - 96:.0f},{pin_y - 34:.0f} {pin_x:.0f},{pin_y - 12:.0f}"]
     close.text(pin_x - 90, pin_y - 33, f"ch{channel}_ready")
 
-    # Add a legend below
+    # Add a legend on the east side
     entries = [
         (register_colour, False, f"{len(registers)} port registers"),
-        (ready_colour, True, f"{len(ready_buffers)} ready buffers and their nets"),
+        (ready_colour, True, f"{len(ready_buffers)} ready buffers and inverters, and their nets"),
+        (select_colour, True, f"{len(select_cells)} select cells on ready, {len(selecting)} driving port registers"),
         (delay_colour, True, f"{len(framed_delay_cells)} delay cells, {len(tree) - len(ready_buffers)} on ready"),
         (clock_colour, True, f"{len(leaf_buffers)} clock leaf buffers and their nets"),
         (pin_colour, True, f"ch{channel}_ready pin"),
     ]
-    rows = len(entries) + 1
-    legend = ["-background", "white", "-gravity", "south", "-splice", f"0x{rows * 22 + 16}", "-gravity", "northwest"]
+    legend_x = pixels_x + 16
+    legend = ["-background", "white", "-gravity", "east", "-splice", "480x0", "-gravity", "northwest"]
+    legend += ["-stroke", "none", "-fill", "black", "-pointsize", "18", "-annotate", f"+{legend_x}+12",
+               f"Channel {channel} port group"]
     for index, (colour, filled, words) in enumerate(entries):
-        row_y = pixels_y + 8 + index * 22
+        row_y = 48 + index * 26
         legend += ["-fill", colour if filled else "none", "-stroke", "black" if filled else colour,
-                   "-strokewidth", "1" if filled else "2", "-draw", f"rectangle 12,{row_y + 3} 38,{row_y + 15}"]
-        legend += ["-stroke", "none", "-fill", "black", "-pointsize", "15", "-annotate", f"+50+{row_y}", words]
-    legend += ["-annotate", f"+12+{pixels_y + 8 + len(entries) * 22}",
-               f"{width:.1f} x {height:.1f} um, {resolution * 1000:.1f} nm a pixel"]
-    group_picture = os.path.join(args.out_dir, "pbuf_2_0_port_group.png")
+                   "-strokewidth", "1" if filled else "2", "-draw",
+                   f"rectangle {legend_x},{row_y + 3} {legend_x + 26},{row_y + 15}"]
+        legend += ["-stroke", "none", "-fill", "black", "-pointsize", "15", "-annotate",
+                   f"+{legend_x + 38}+{row_y}", words]
+    notes = [f"{width:.1f} x {height:.1f} um, {resolution * 1000:.1f} nm a pixel",
+             f"from {os.path.basename(args.layout)}"]
+    for index, words in enumerate(notes):
+        legend += ["-annotate", f"+{legend_x}+{48 + (len(entries) + index) * 26 + 8}", words]
+    group_picture = os.path.join(args.out_dir, "pbuf_2_1_port_group.png")
     finish(["convert", close_plain], 55, close.commands + legend, group_picture)
     print(f"Wrote {group_picture}, {width:.1f} x {height:.1f} um from "
           f"({microns(frame[0]):.1f}, {microns(frame[1]):.1f}) at {resolution * 1000:.1f} nm a pixel")
     print(f"  {len(registers)} port registers")
     print(f"  {len(ready_buffers)} ready buffers and inverters from ch{channel}_ready")
+    print(f"  {len(select_cells)} select cells on ready, {len(selecting)} of them driving port registers")
     print(f"  {len(framed_delay_cells)} delay cells")
     print(f"  {len(leaf_buffers)} clock leaf buffers and {len(clock_shapes)} wire and via shapes of their nets")
     print(f"  ch{channel}_ready pin at ({microns(pin_box[0]):.2f}, {microns(pin_box[1]):.2f})")
