@@ -44,12 +44,21 @@ set swap_limit $::env(PBUF_WINDOW_SWAP_LIMIT)
 report_worst_slack -min
 report_worst_slack -max
 
+# Slack as this session times it, moved by the end's offset to the
+# sign-off's own figure where one was read
+set ::slack_offset [dict create]
+
+proc offset { kind pin } {
+  set key [list $kind [get_full_name [get_pins $pin]]]
+  expr { [dict exists $::slack_offset $key] ? [dict get $::slack_offset $key] : 0.0 }
+}
+
 proc hold_slack { pin corner } {
   set paths [find_timing_paths -path_delay min -corner $corner -to $pin]
   if { [llength $paths] == 0 } {
     return 1e9
   }
-  get_property [lindex $paths 0] slack
+  expr { [get_property [lindex $paths 0] slack] + [offset $corner $pin] }
 }
 
 proc setup_slack_through { through pin } {
@@ -57,7 +66,7 @@ proc setup_slack_through { through pin } {
   if { [llength $paths] == 0 } {
     return 1e9
   }
-  get_property [lindex $paths 0] slack
+  expr { [get_property [lindex $paths 0] slack] + [offset setup $pin] }
 }
 
 proc setup_slack_to { pin } {
@@ -65,7 +74,7 @@ proc setup_slack_to { pin } {
   if { [llength $paths] == 0 } {
     return 1e9
   }
-  get_property [lindex $paths 0] slack
+  expr { [get_property [lindex $paths 0] slack] + [offset setup $pin] }
 }
 
 proc path_pins { path } {
@@ -209,6 +218,66 @@ foreach corner {fast slow} {
       -slack_max [dict get $::hold_target $corner]] {
     dict set ends [get_full_name [get_property $path endpoint]] 1
   }
+}
+
+# On the sign-off's wires, the sign-off's own slack of every end under its
+# target, and the offset between it and this session. The router's timer
+# reads the port budgets and input drive of both corners in one session, and
+# on the first routed 2.1 layout read some ready ends' hold 3.7 ps under the
+# sign-off's.
+if { [env_var_exists_and_non_empty PBUF_ECO_SIGNOFF_TIMING] } {
+  set signoff_slack [dict create]
+  foreach { corner file kind } {slow SS setup slow SS hold fast FF hold} {
+    set path $::env(PBUF_ECO_SIGNOFF_TIMING)/$file/sta.tsv
+    if { ![file readable $path] } {
+      utl::error FLW 771 "No sign-off timing report $path."
+    }
+    set stream [open $path]
+    set rows 0
+    while { [gets $stream line] >= 0 } {
+      set fields [split $line "\t"]
+      if { [lindex $fields 0] != "slack" || [lindex $fields 2] != $kind } {
+        continue
+      }
+      set value [expr { [lindex $fields 4] * 1000.0 }]
+      set key [list [expr { $kind == "setup" ? "setup" : $corner }] [lindex $fields 5]]
+      if { ![dict exists $signoff_slack $key] || $value < [dict get $signoff_slack $key] } {
+        dict set signoff_slack $key $value
+      }
+      incr rows
+    }
+    close $stream
+    if { $rows == 0 } {
+      utl::error FLW 772 "No $kind slack in $path."
+    }
+  }
+  set offsets 0
+  dict for {key value} $signoff_slack {
+    lassign $key kind name
+    if { $kind == "setup" } {
+      continue
+    }
+    if { $value >= [dict get $::hold_target $kind] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 0 } {
+      continue
+    }
+    dict set ends [get_full_name $pin] 1
+  }
+  foreach name [dict keys $ends] {
+    foreach kind {setup slow fast} {
+      set key [list $kind $name]
+      if { ![dict exists $signoff_slack $key] } {
+        continue
+      }
+      set own [expr { $kind == "setup" ? [setup_slack_to $name] : [hold_slack $name $kind] }]
+      dict set ::slack_offset $key [expr { [dict get $signoff_slack $key] - $own }]
+      incr offsets
+    }
+  }
+  puts "Window ECO: $offsets slacks of [dict size $ends] ends moved to the sign-off's"
 }
 puts "Window ECO: [dict size $ends] hold ends under target"
 foreach corner {fast slow} {
