@@ -159,21 +159,26 @@ grade-eco: grade-source
 	cp $(GRADE_RESULTS)/6_final.sdc $(GRADE_RESULTS)/7_eco.sdc
 	$(GRADE_LAYOUT) flow-merge MERGE_DEF=7_eco.def MERGE_GDS=7_eco.gds
 
-# The grade's second ECO round: the sign-off extracts the first round's
-# layout, and the same script mends every end under its hold target on
-# those wires, written as 8_eco with its GDS
+# The grade's second ECO round: the sign-off extracts and times the first
+# round's layout, and the same script mends every end under its hold target
+# on those wires and against those slacks, written as 8_eco with its GDS.
+# The timing may fail here; the extraction may not.
 GRADE_ECO_PARASITICS = $(GRADE_DIR)/eco_parasitics
 
 .PHONY: grade-eco-signoff
 
 grade-eco-signoff: grade-source
 	@test -f $(GRADE_RESULTS)/7_eco.odb || { echo "grade-eco-signoff: no 7_eco.odb, run make grade-eco first"; exit 1; }
-	$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_VARS) -D stage=7_eco --only parasitics -j 8 \
-	  --out $(GRADE_ECO_PARASITICS) > $(GRADE_ECO_PARASITICS).log 2>&1 || { tail -5 $(GRADE_ECO_PARASITICS).log; exit 1; }
+	-$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_VARS) -D stage=7_eco --only parasitics,slack -j 8 \
+	  --out $(GRADE_ECO_PARASITICS) > $(GRADE_ECO_PARASITICS).log 2>&1
+	@grep -E "^(PASS|FAIL)  (parasitics|slack)" $(GRADE_ECO_PARASITICS).log
+	@grep -q "^PASS  parasitics" $(GRADE_ECO_PARASITICS).log || { echo "grade-eco-signoff: the sign-off's extraction of 7_eco failed"; exit 1; }
+	@grep -qE "^(PASS|FAIL)  slack" $(GRADE_ECO_PARASITICS).log || { echo "grade-eco-signoff: the sign-off did not time 7_eco"; exit 1; }
 	$(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/eco.tcl) RUN_LOG_NAME_STEM=8_eco \
 	  PBUF_ECO_INPUT=7_eco PBUF_ECO_OUTPUT=8_eco \
 	  PBUF_ECO_SPEF_SLOW=$(abspath $(GRADE_ECO_PARASITICS))/parasitics/SS.spef \
 	  PBUF_ECO_SPEF_FAST=$(abspath $(GRADE_ECO_PARASITICS))/parasitics/FF.spef \
+	  PBUF_ECO_SIGNOFF_TIMING=$(abspath $(GRADE_ECO_PARASITICS))/timing/func \
 	  PBUF_PORT_BUFFER_TCL=$(abspath $(GRADE_SRC)/flow/port_buffer.tcl) PBUF_ROUTE_TCL=$(abspath $(GRADE_SRC)/flow/route.tcl) > /dev/null \
 	  || { tail -20 $(GRADE_LAYOUT_WORK)/logs/asap7/pbuf/base/8_eco.log; exit 1; }
 	grep -E "^(Window )?ECO|^worst slack|^tns" $(GRADE_LAYOUT_WORK)/logs/asap7/pbuf/base/8_eco.log
