@@ -164,10 +164,22 @@ proc located { insts } {
   lmap inst $insts { concat [$inst getLocation] [list $inst] }
 }
 
+# First stages of the synchronizers, those of the reset status included
+set ::first_stage_patterns {*sync_stage1* *reset_stage3*}
+
+proc is_first_stage { name } {
+  foreach pattern $::first_stage_patterns {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Move the last flop that is no synchronizer first stage to the end of the chain
 proc end_on_ordinary_flop { chain } {
   for { set index [expr { [llength $chain] - 1 }] } { $index >= 0 } { incr index -1 } {
-    if { ![string match *sync_stage1* [[lindex $chain $index] getName]] } {
+    if { ![is_first_stage [[lindex $chain $index] getName]] } {
       set last [lindex $chain $index]
       return [concat [lreplace $chain $index $index] [list $last]]
     }
@@ -305,18 +317,29 @@ proc restitch_chains { } {
     }
     set in_net [[[lindex $members 0] findITerm SI] getNet]
 
-    # Find the pin that leads from the last flop, through buffers, to the
-    # chain's output port
+    # Find the path from the last flop, through buffers, to the chain's
+    # output port, and the pin where the part that feeds the port alone
+    # begins. Only that part moves to the new last flop: a buffer on the path
+    # that also feeds logic keeps its input, or the logic would follow the
+    # chain's new last flop.
     set last_net [[[lindex $members end] findITerm QN] getNet]
     set load [$block findBTerm "scan_out\[$chain\]"]
+    set move $load
     set net [$load getNet]
+    set alone 1
     while { $net != $last_net } {
+      if { [llength [$net getITerms]] + [llength [$net getBTerms]] != 2 } {
+        set alone 0
+      }
       set driver [$net getFirstOutput]
       if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
         break
       }
       set load [[$driver getInst] findITerm A]
       set net [$load getNet]
+      if { $alone } {
+        set move $load
+      }
     }
     if { [$load getNet] != $last_net } {
       utl::error FLW 790 "scan_out\[$chain\] is not fed from [[lindex $members end] getName]."
@@ -355,8 +378,8 @@ proc restitch_chains { } {
       set net [[$inst findITerm QN] getNet]
       set previous $inst
     }
-    $load disconnect
-    $load connect $net
+    $move disconnect
+    $move connect $net
 
     # Remove the buffers of the old hops. The nets are found again by name,
     # since removing one buffer chain can remove a net listed further on.
