@@ -408,6 +408,65 @@ What changes:
   in use. ``views_2_0/MANIFEST.sha256`` holds
   their checksums, ``views_2_0/gray_buses.rst`` the per-bus Gray report.
 
+Release 2.1: the grade laid out again
+-------------------------------------
+
+Release 2.1 replaces release 2.0's layout of the 1.2 GHz grade. It has the
+same RTL (release 1.2's), function, limits, outline, ports, pins, pin order
+and supply pins, so it drops into the place of release 1.2 and of release
+2.0. Its figures come from the closing run 034, which built it from a clean
+checkout; run 033 built the same layout first. Release 2.0 stays buildable
+from its release commit ``ce6eedb``, and ``views_2_0/`` stays as released.
+
+What stays as in release 2.0:
+
+- The outline, the macros, every signal pin, the pin orders
+  (``views_2_1/pins`` equal ``views_1_2/pins``) and the 58 supply-pin
+  shapes on M9.
+- The scan ports, the number of chains and each chain's length and clock
+  domain, and the rule that no chain ends on a synchronizer's first stage.
+  Test programs that address a chain by its ports and length need no change.
+- The constraints, the port budgets and every timing exception.
+
+What changes:
+
+- The order of the flops inside each chain. The chains are reordered by
+  clock leaf after the clock tree, so 11,543 of the 12,156 hops join two
+  flops on one leaf (4,740 in release 2.0). A pattern set written for
+  release 2.0's netlist must be regenerated from ``views_2_1``'s netlist,
+  since the bit positions along each chain moved. Every chain still shifts
+  inverted at each flop (``SDFH`` has only ``QN``).
+- Timing models: ``views_2_1/pbuf_slow.lib`` and ``pbuf_fast.lib``.
+- Power: POWER_FIGURE
+- The netlist, the DEF and the GDS are new, with CELL_FIGURE placed cells and
+  890 spare cells in 89 groups, none in use. ``views_2_1/MANIFEST.sha256``
+  holds their checksums and ``views_2_1/gray_buses.rst`` the Gray report.
+
+The chains of release 2.1, read from its routed database by ``make
+grade-chain-table``:
+
+===== =============== ================ ======== ===== ============ ====================
+Chain Scan input      Scan output      Domain   Flops Clock leaves Hops within one leaf
+===== =============== ================ ======== ===== ============ ====================
+0     ``scan_in[0]``  ``scan_out[0]``  rx_clk_0 163   17           146 of 162
+1     ``scan_in[1]``  ``scan_out[1]``  rx_clk_1 163   7            156 of 162
+2     ``scan_in[2]``  ``scan_out[2]``  rx_clk_2 163   10           153 of 162
+3     ``scan_in[3]``  ``scan_out[3]``  rx_clk_3 163   9            154 of 162
+4     ``scan_in[4]``  ``scan_out[4]``  rx_clk_4 163   5            158 of 162
+5     ``scan_in[5]``  ``scan_out[5]``  rx_clk_5 163   8            155 of 162
+6     ``scan_in[6]``  ``scan_out[6]``  rx_clk_6 163   6            157 of 162
+7     ``scan_in[7]``  ``scan_out[7]``  rx_clk_7 163   11           152 of 162
+8     ``scan_in[8]``  ``scan_out[8]``  hclk     89    8            81 of 88
+9     ``scan_in[9]``  ``scan_out[9]``  core_clk 1348  48           1300 of 1347
+10    ``scan_in[10]`` ``scan_out[10]`` core_clk 1347  57           1290 of 1346
+11    ``scan_in[11]`` ``scan_out[11]`` core_clk 1348  79           1269 of 1347
+12    ``scan_in[12]`` ``scan_out[12]`` core_clk 1347  73           1274 of 1346
+13    ``scan_in[13]`` ``scan_out[13]`` core_clk 1348  85           1263 of 1347
+14    ``scan_in[14]`` ``scan_out[14]`` core_clk 1347  89           1258 of 1346
+15    ``scan_in[15]`` ``scan_out[15]`` core_clk 1348  72           1276 of 1347
+16    ``scan_in[16]`` ``scan_out[16]`` core_clk 1347  46           1301 of 1346
+===== =============== ================ ======== ===== ============ ====================
+
 Open items
 ----------
 

@@ -108,6 +108,19 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
       tree; hold FAIL at one
       port register; not in
       release 2.0
+031   port windows of 2.0 and  sign-off timing  --        --        --     --       --    --           --
+      of run 030, per
+      register; causes of
+      run 030's port results
+032   balanced ready trees,    flow ECO         -8.9      -147.4    -3.5   0        0     --           --
+      two trials; setup lost
+      on the ready paths; not
+      in release 2.1
+033   chains reordered in the  sign-off timing  +0.4      0         +1.3   0        0     46,750       7,736
+      flow; second ECO round
+      on the sign-off's
+      timing; release 2.1's
+      layout
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are
@@ -141,3 +154,9 @@ may take in the 13 macros and the taps' 169 um2 (run 027's report gave 47,942
 and 7,992), and were not recounted. Row 028 gives the grade's figures, and
 ``runs/signoff.csv`` is the sign-off's record of run 028 for all four
 configurations, ``pbuf_1200`` being the grade (release 2.0).
+
+Row 031 laid nothing out. Row 032 gives trial B's figures on the flow's
+extraction after the ECO, since neither trial was signed off. Row 033 is
+release 2.1's layout (``8_eco``), timed by the sign-off's ``parasitics`` and
+``slack`` checks, with the cells and area counted as the sign-off counts
+them.

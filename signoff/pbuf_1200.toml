@@ -128,17 +128,17 @@ keep = ["ports", "pins", "pin_order", "outline"]
 
 # Committed views, against the ones the closing run builds
 [[rebuilt]]
-committed = "views_2_0/*.sdc"
-built = "build/handoff_2_0/*.sdc"
+committed = "views_2_1/*.sdc"
+built = "build/handoff_2_1/*.sdc"
 
 [[rebuilt]]
-committed = "views_2_0/pbuf.lef"
-built = "build/handoff_2_0/pbuf.lef"
+committed = "views_2_1/pbuf.lef"
+built = "build/handoff_2_1/pbuf.lef"
 
 [[rebuilt]]
-committed = "views_2_0/pbuf_*.lib"
-built = "build/handoff_2_0/pbuf_*.lib"
+committed = "views_2_1/pbuf_*.lib"
+built = "build/handoff_2_1/pbuf_*.lib"
 
 [[rebuilt]]
-committed = "views_2_0/MANIFEST.sha256"
-built = "build/handoff_2_0/MANIFEST.sha256"
+committed = "views_2_1/MANIFEST.sha256"
+built = "build/handoff_2_1/MANIFEST.sha256"
