@@ -121,6 +121,16 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
       on the sign-off's
       timing; release 2.1's
       layout
+034   closing run of 1.0 to    whole sign-off   +0.4      0         +1.3   0        0     46,750       7,736
+      2.1 from a clean         of four
+      checkout of ecd1e36;     releases
+      PASS for 1.0 to 1.2,
+      FAIL for 2.1 (function
+      and crossings broken by
+      the reorder)
+035   the grade again with the whole sign-off   -1.0      -3.4      +0.7 0        0     46,629       7,720
+      reorder's fixes; every   of the grade
+      check but slack passes
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are
@@ -157,6 +167,8 @@ configurations, ``pbuf_1200`` being the grade (release 2.0).
 
 Row 031 laid nothing out. Row 032 gives trial B's figures on the flow's
 extraction after the ECO, since neither trial was signed off. Row 033 is
-release 2.1's layout (``8_eco``), timed by the sign-off's ``parasitics`` and
+release 2.1's first layout (``8_eco``), timed by the sign-off's ``parasitics`` and
 ``slack`` checks, with the cells and area counted as the sign-off counts
-them.
+them. Row 034 gives the grade's figures of its failed sign-off, which are
+run 033's layout, and row 035 the grade's whole sign-off after the fixes.
+``runs/signoff.csv`` is still run 028's record.
