@@ -414,9 +414,12 @@ Release 2.1: the grade laid out again
 Release 2.1 replaces release 2.0's layout of the 1.2 GHz grade. It has the
 same RTL (release 1.2's), function, limits, outline, ports, pins, pin order
 and supply pins, so it drops into the place of release 1.2 and of release
-2.0. Its figures come from the closing run 034, which built it from a clean
-checkout; run 033 built the same layout first. Release 2.0 stays buildable
-from its release commit ``ce6eedb``, and ``views_2_0/`` stays as released.
+2.0. Its figures come from run 035, the layout whose views are in
+``views_2_1/``. That layout is not yet signed off: setup misses by up to 1.0
+ps on 9 ready-path ends, so take these views for planning, not for the
+chip's sign-off, until the README's status says release 2.1 is released.
+Release 2.0 stays buildable from its release commit ``ce6eedb``, and
+``views_2_0/`` stays as released.
 
 What stays as in release 2.0:
 
@@ -437,8 +440,8 @@ What changes:
   since the bit positions along each chain moved. Every chain still shifts
   inverted at each flop (``SDFH`` has only ``QN``).
 - Timing models: ``views_2_1/pbuf_slow.lib`` and ``pbuf_fast.lib``.
-- Power: POWER_FIGURE
-- The netlist, the DEF and the GDS are new, with CELL_FIGURE placed cells and
+- Power: 109.91 mW at the workload (109.89 mW in release 2.0, 99.7 mW in release 1.2), and a static drop of 1.61% on VDD and 1.80% on VSS, on the same grid and bumps (sign-off of run 035). ``reports/power_groups_2_1.txt`` splits the power by group and by unit; its memory figures are estimates.
+- The netlist, the DEF and the GDS are new, with 46,629 placed cells and
   890 spare cells in 89 groups, none in use. ``views_2_1/MANIFEST.sha256``
   holds their checksums and ``views_2_1/gray_buses.rst`` the Gray report.
 

@@ -18,37 +18,43 @@ strip at the east.*
 
 ## Status
 
-All four releases are **signed off**, and the 1.2 GHz grade is now release
-2.1. Release 1.0 is the layout that `make signoff` builds from the RTL.
-Release 1.1 adds the interrupt output `irq` and 74 spare-cell groups as an
-ECO on that layout (`signoff/pbuf_eco.toml`), and release 1.2 changes the
+Releases 1.0, 1.1, 1.2 and 2.0 are **signed off**; release 2.1 is **not yet
+signed off**. Release 1.0 is the layout that `make signoff` builds from the
+RTL. Release 1.1 adds the interrupt output `irq` and 74 spare-cell groups as
+an ECO on that layout (`signoff/pbuf_eco.toml`), and release 1.2 changes the
 loss-of-lock count in metal alone, on two of those spares
-(`signoff/pbuf_eco_1_2.toml`). Release 2.1 is the 1.2 GHz grade
+(`signoff/pbuf_eco_1_2.toml`). Release 2.0 is the 1.2 GHz grade
 (`signoff/pbuf_1200.toml`): release 1.2's RTL laid out anew at 833.333 ps,
-a drop-in for 1.2 with the same outline, pins, pin order and supply pins. It
-replaces release 2.0's layout of the grade, with its scan chains reordered by
-clock leaf and a second ECO round on the sign-off's timing; release 2.0
-stays buildable from its release commit `ce6eedb`. The closing run, `make
-signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit `ecd1e36` (run
-034), rebuilt 1.0, 1.1 and 1.2 with the same checksums as before and gave
-**SIGNOFF PASS** for each (29, 30 and 31 checks passed), then built the
-grade, with views equal to `views_2_1/` byte for byte, and gave **SIGNOFF
-PASS** for release 2.1 ({GRADE_CHECKS} checks passed). `runs/signoff.csv` is
-the record of all four, and the release sign-offs passed at the release
-commits (1.0 at `7d5e694`, run 015; 1.1 at `c9e6ccb`, run 017; 1.2 at
-`19da34c`, run 021; 2.0 at `ce6eedb`, run 029; 2.1 at {RELEASE_COMMIT}, run
-035). A release is named by its commit: `git checkout COMMIT` in a clone,
-then `make signoff`, builds and signs it off (with the releases before it
-from 1.1 on). The pending list `signoff/pending` is empty. The project's
-own checks passed on every layout (195 items on 1.0, 198 on 1.1, 1.2 and
-2.1), with the scan flush of all 17 chains, the four-state reset check, the
-pin orders and the exceptions page of each release. The figures below are
-release 1.0's; those of 1.1, 1.2 and 2.1 stand beside them under their
-releases. Release 2.1 meets its targets for setup, hold buffers, cell area,
-power and the core tree, and misses one: 19 port registers keep less than 5
-ps of hold at FF (1.3 ps at worst, all meeting hold), after three attempts
-(runs 032 and 033). It is listed with the other open items under Release
-2.1.
+a drop-in for 1.2 with the same outline, pins, pin order and supply pins,
+signed off and released at commit `ce6eedb` (runs 028 and 029), which still
+builds it. Release 2.1 lays the same grade out again, with its scan chains
+reordered by clock leaf and a second ECO round on the sign-off's timing, and
+the main line now builds it in place of 2.0.
+
+The last closing run, `make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout of `ecd1e36` (run 034), rebuilt 1.0, 1.1 and 1.2 with their
+checksums and gave **SIGNOFF PASS** for each (29, 30 and 31 checks passed).
+It gave **SIGNOFF FAIL** for release 2.1: the reorder had moved a shared
+buffer with a chain's output port, which changed two registers and a memory
+input, and ended one chain on a reset synchronizer's first stage. Both are
+mended (`b4cef6f`), and release 1.0 rebuilds with the same checksum after the
+change. The grade laid out again with the fixes (run 035, at `f59ffb6`)
+passes 28 of the sign-off's checks, function and crossings
+among them, but misses setup by up to 1.0 ps at 9 ready-path ends, which the
+second ECO round's threshold-flavour swaps slowed, and its power goal by
+0.02 mW (109.914 against release 2.0's 109.894 mW). A release 2.1
+layout with setup met, a new closing run of all four and the release run
+are still to come, so `runs/signoff.csv` holds the record of run 028, and
+the pending list `signoff/pending` is empty. The release sign-offs passed at
+the release commits (1.0 at `7d5e694`, run 015; 1.1 at `c9e6ccb`, run 017;
+1.2 at `19da34c`, run 021; 2.0 at `ce6eedb`, run 029). A release is named by
+its commit: `git checkout COMMIT` in a clone, then `make signoff`, builds
+and signs it off (with the releases before it from 1.1 on). The project's
+own checks passed on every layout (195 items on 1.0, 198 on 1.1, 1.2, 2.0
+and 2.1), with the scan flush of all 17 chains, the four-state reset check,
+the pin orders and the exceptions page of each release. The figures below
+are release 1.0's; those of 1.1, 1.2, 2.0 and 2.1 stand beside them under
+their releases.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -251,7 +257,7 @@ Open in release 1.2, besides what stays open from 1.0 and 1.1:
 <img src="doc/images/pbuf_2_1_routed.png" alt="Routed layout of release 2.1" width="400">
 <img src="doc/images/pbuf_2_1_port_group.png" alt="Channel 3 port group of release 2.1" height="600">
 
-*Left: release 2.1's routed die, run 033, with the frame of the close-up.
+*Left: release 2.1's first routed die, run 033, with the frame of the close-up.
 Right: channel 3's port group: the 263 port registers (blue), the ready
 buffers and inverters from `ch3_ready` (orange), the select cells (cyan),
 the ECO's delay cells (magenta) and the clock leaves of the registers
@@ -275,28 +281,43 @@ every end to 5.3 ps of hold where setup keeps 0.3 ps. The balanced ready
 trees of the plan were laid out twice and cost setup on the ready paths
 without widening the windows, so they are not in the release (run 032).
 
-| Target | Release 2.0 (run 028) | Release 2.1 goal | Release 2.1 | Run |
+| Target | Release 2.0 (run 028) | Release 2.1 goal | Release 2.1 (run 035) | Run |
 | --- | --- | --- | --- | --- |
-| Setup, every mode and corner | +2.4 ps | 0 or more | {SETUP} | 034, sign-off |
-| Hold at sign-off, every end, both modes, SS to FF | +1.7 ps; 47 ends under 5 ps | 5 ps or more on every end | {HOLD}; 19 ends under 5 ps, all port registers at func FF (**missed**) | 034, `make grade-hold-margin` |
-| Hold buffers; of them scan shift | 5,161; 2,812 (largest class) | 4,100 or fewer; scan shift not the largest | {HOLDBUF} | 034, `make grade-hold-budget` |
-| Cell area (sign-off) | 7,822.8 um2 | 7,750 um2 or less | {AREA} | 034, sign-off goal |
-| Power at the workload | 109.89 mW | no more than 2.0's, split by group | {POWER} | 034, sign-off goal, `reports/power_groups_2_1.txt` |
-| `core_clk` insertion, skew | 325.5 ps, 61.0 ps | 325.5 ps or less, 80 ps or less | {INSERTION} | 034, own checks |
-| Lane clocks, Gray buses, first stages | 153.1 / 37.2 ps; 562.5 / 171.8 ps; 585.4 ps | limits | {OTHER} | 034, own checks, `views_2_1/gray_buses.rst` |
-| Placed cells, utilization | 47,929, 59.1% | about 52,000 estimated | {CELLS} | 034, sign-off |
-| SLVT share | 5.1% | 28% allowed | {SLVT} | 034, own checks |
-| Static IR drop | 1.61% VDD, 1.80% VSS | 3% or less per rail | {IR} | 034, sign-off |
-| Every other limit and own check | pass | pass | {CHECKS} | 034 |
+| Function, crossings (sign-off) | pass | pass | pass (failed in run 034, mended) | 034, 035 |
+| Setup, every mode and corner | +2.4 ps | 0 or more | -1.0 ps (**missed** at 9 ends) | 035, sign-off |
+| Hold at sign-off, every end, both modes, SS to FF | +1.7 ps; 47 ends under 5 ps | 5 ps or more on every end | +0.7 ps; 8 ends under 5 ps (**missed**; best: 19 ends, +1.3 ps, run 033) | 033, 035, `make grade-hold-margin` |
+| Hold buffers; of them scan shift | 5,161; 2,812 (largest class) | 4,100 or fewer; scan shift not the largest | 4,003; 1,058 (functional 1,674 largest) | 035, `make grade-hold-budget` |
+| Cell area (sign-off) | 7,822.8 um2 | 7,750 um2 or less | 7,719.6 um2 | 035, sign-off goal |
+| Power at the workload | 109.89 mW | no more than 2.0's, split by group | 109.91 mW (**missed** by 0.02 mW: 109.914 against 109.894) | 035, sign-off goal, `reports/power_groups_2_1.txt` |
+| `core_clk` insertion, skew | 325.5 ps, 61.0 ps | 325.5 ps or less, 80 ps or less | 325.0 ps, 61.0 ps | 035, own checks |
+| Lane clocks; Gray delay, spread; first stages | 153.1 / 37.2 ps; 562.5 / 171.8 ps; 585.4 ps | limits | 153.9 / 37.8 ps; 584.1 / 174.4 ps; 584.9 ps | 035, own checks, `views_2_1/gray_buses.rst` |
+| Placed cells, utilization | 47,929, 59.1% | about 52,000 estimated | 46,629, 58.8% | 035, sign-off |
+| SLVT share | 5.1% | 28% allowed | 4.6% | 035, own checks |
+| Static IR drop | 1.61% VDD, 1.80% VSS | 3% or less per rail | 1.61% VDD, 1.80% VSS | 035, sign-off |
+| Every other limit and own check | pass | pass | pass: own checks 198 of 198, sign-off 28 of 31 | 035 |
 
-{SIGNOFF_PARAGRAPH}
+Release 2.1 is not signed off. Run 034, the closing run at `ecd1e36`, signed
+off releases 1.0 to 1.2 again and failed the grade on its function and
+crossings, which the reorder had broken (run 034 gives the causes). With the
+fixes the grade's own sign-off (run 035) passes every check but `slack`:
+setup misses by up to 1.0 ps on ready paths of channel 1 at SS, which the
+second ECO round's threshold-flavour swaps slowed. The scan flush of every
+chain, the reset check, the floorplan and scan check, the pin orders and
+the supply pins (58 shapes equal to release 1.2's) pass on this layout.
 
 Open in release 2.1, each written down in its run record:
 
+- Setup on the second ECO round's layout (run 035), then a closing run of
+  all four releases from a clean checkout and the release run of 2.1.
+- Power at the workload is 0.02 mW over release 2.0's (run 035), so the
+  power goal fails. The memories and the clock network draw the same or
+  less, and the logic and the delay cells 0.04 mW more
+  (`reports/power_groups_2_1.txt`).
 - Hold of 5 ps on every end is missed after three attempts: the two ready
-  trees of run 032 and the sign-off-timed second ECO round of run 033. 19
-  port registers keep 1.3 to 5 ps at func FF (the queue and `cell_out`
-  registers, and `ch_data` registers of channels 1 and 3), because none has
+  trees of run 032 and the sign-off-timed second ECO round of run 033. On
+  run 035's layout 8 port registers keep 0.7 to 5 ps at func FF, and on run
+  033's 19 kept 1.3 to 5 ps (the queue and `cell_out` registers, and
+  `ch_data` registers of channels 1 and 3), because none has
   the setup for a whole delay cell (about 17.5 ps of setup for 8 ps of
   hold) and a threshold-flavour step gives too little. A probe that moved
   short registers to an earlier clock leaf nearby found no leaf for the
@@ -304,7 +325,7 @@ Open in release 2.1, each written down in its run record:
 - The ready trees of the plan are not in the release (run 032): with both
   polarities from a root at the pin they added a stage ahead of every select
   and lost setup on the ready paths.
-- The ports class of hold buffers holds 850 buffers, most of them on the lane
+- The ports class of hold buffers holds 819 buffers (run 035), most of them on the lane
   inputs of lanes 1 to 7, which the hold repair after global routing adds
   although release 2.0 met hold there without them (runs 031 and 033). Why
   the repair adds them was not found.
@@ -521,7 +542,7 @@ views and own checks with the hold-buffer budget, compares its views with
 1.2 one has ended, and then writes the power split by group
 (`reports/power_groups_2_1.txt`) and checks every end's hold margin. A
 missed hold budget or margin is printed and listed, and the run goes on. It
-runs outside CI and took {CLOSING_TIME} minutes in run 034 (133 in run 028).
+runs outside CI and took 143 minutes in run 034 (133 in run 028).
 `make handoff` writes the hand-off views (GDS, DEF, database, LEF, Liberty at
 SS and FF, netlists, SPEF, standalone SDC of both modes) into `build/handoff`;
 the text views are committed in `views/` and the large ones are checked
