@@ -521,7 +521,9 @@ the same 27 steps in 17 minutes 18 seconds, alone on the machine, in a clean
 clone with an empty HOME. At `f313fdb`, with the tests of the power split and
 of the hold budget and margin checks, it passed 28 steps in 36 minutes 30
 seconds with an empty HOME, at low priority beside the closing run 034, which
-held 8 to 14 threads.
+held 8 to 14 threads. At `7f9f419`, with the reorder's fixes, it passed the
+same 28 steps in 16 minutes 9 seconds, in a clean clone with an empty HOME,
+at low priority beside run 035's layout, which held 8 threads.
 
 `make signoff` rebuilds everything to GDS, runs the project's own checks
 (clock insertion and skew, Gray buses and synchronizers with the per-bus
