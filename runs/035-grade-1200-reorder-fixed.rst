@@ -81,3 +81,11 @@ run did not write the record, which only a closing run does. The hold
 margin of 5 ps on every end is missed, with 8 ends under 5 ps at func FF
 (``make grade-hold-margin`` on this run), the worst +0.7 ps at
 ``u_slice[3].u_unit.cell_out``; run 033 gives the three attempts.
+
+``make grade-port-window GRADE_WINDOW_SIGNOFF=...`` on this run's sign-off
+(``reports/port_window_2_1.txt``, beside ``reports/port_window_2_0.txt``)
+agrees with the sign-off's slack and finds one port register whose window
+sum (0.457 x setup at SS + hold at FF) is under 5 ps, where release 2.0 had
+none: ``u_slice[3].u_unit.cell_out``, with setup +5.8 ps, hold +0.7 ps and a
+sum of 3.4 ps. No delay or lateness setting can give that end 5 ps of hold
+with setup kept; its structure would have to change.

@@ -321,7 +321,10 @@ Open in release 2.1, each written down in its run record:
   the setup for a whole delay cell (about 17.5 ps of setup for 8 ps of
   hold) and a threshold-flavour step gives too little. A probe that moved
   short registers to an earlier clock leaf nearby found no leaf for the
-  queue registers, the worst of them (run 033).
+  queue registers, the worst of them (run 033). On run 035's layout one
+  end, `u_slice[3].u_unit.cell_out`, has a window sum of 3.4 ps, under the
+  5 ps that delay alone can reach (`reports/port_window_2_1.txt`; release
+  2.0 had none, `reports/port_window_2_0.txt`).
 - The ready trees of the plan are not in the release (run 032): with both
   polarities from a root at the pin they added a stage ahead of every select
   and lost setup on the ready paths.
