@@ -414,10 +414,11 @@ Release 2.1: the grade laid out again
 Release 2.1 replaces release 2.0's layout of the 1.2 GHz grade. It has the
 same RTL (release 1.2's), function, limits, outline, ports, pins, pin order
 and supply pins, so it drops into the place of release 1.2 and of release
-2.0. Its figures come from run 035, the layout whose views are in
-``views_2_1/``. That layout is not yet signed off: setup misses by up to 1.0
-ps on 9 ready-path ends, so take these views for planning, not for the
-chip's sign-off, until the README's status says release 2.1 is released.
+2.0. Its figures come from run 035, and ``views_2_1/`` holds the views of
+run 036, the same layout with its second ECO round's setup floor raised,
+which meets setup and hold at sign-off. Neither is signed off as a whole,
+so take these views for planning, not for the chip's sign-off, until the
+README's status says release 2.1 is released.
 Release 2.0 stays buildable from its release commit ``ce6eedb``, and
 ``views_2_0/`` stays as released.
 

@@ -131,6 +131,9 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
 035   the grade again with the whole sign-off   -1.0      -3.4      +0.7 0        0     46,629       7,720
       reorder's fixes; every   of the grade
       check but slack passes
+036   second ECO round with a  sign-off timing  +2.1      0         +0.7   0        0     46,635       7,720
+      setup floor of 1.5 ps;
+      the flow's setting now
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are

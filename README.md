@@ -42,9 +42,10 @@ change. The grade laid out again with the fixes (run 035, at `f59ffb6`)
 passes 28 of the sign-off's checks, function and crossings
 among them, but misses setup by up to 1.0 ps at 9 ready-path ends, which the
 second ECO round's threshold-flavour swaps slowed, and its power goal by
-0.02 mW (109.914 against release 2.0's 109.894 mW). A release 2.1
-layout with setup met, a new closing run of all four and the release run
-are still to come, so `runs/signoff.csv` holds the record of run 028, and
+0.02 mW (109.914 against release 2.0's 109.894 mW). With the round's setup floor raised to 1.5 ps the
+same layout meets setup (+2.1 ps) and hold (+0.7 ps) at sign-off (run 036,
+whose views are now in `views_2_1/`), but the rest of its sign-off, a new
+closing run of all four releases and the release run are still to come, so `runs/signoff.csv` holds the record of run 028, and
 the pending list `signoff/pending` is empty. The release sign-offs passed at
 the release commits (1.0 at `7d5e694`, run 015; 1.1 at `c9e6ccb`, run 017;
 1.2 at `19da34c`, run 021; 2.0 at `ce6eedb`, run 029). A release is named by
@@ -307,8 +308,10 @@ the supply pins (58 shapes equal to release 1.2's) pass on this layout.
 
 Open in release 2.1, each written down in its run record:
 
-- Setup on the second ECO round's layout (run 035), then a closing run of
-  all four releases from a clean checkout and the release run of 2.1.
+- Setup on the second ECO round's layout missed by 1.0 ps in run 035 and is
+  met with the round's floor at 1.5 ps (run 036, sign-off timing only). The
+  whole sign-off of that layout, a closing run of all four releases from a
+  clean checkout and the release run of 2.1 are still to come.
 - Power at the workload is 0.02 mW over release 2.0's (run 035), so the
   power goal fails. The memories and the clock network draw the same or
   less, and the logic and the delay cells 0.04 mW more
