@@ -285,7 +285,7 @@ without widening the windows, so they are not in the release (run 032).
 | Target | Release 2.0 (run 028) | Release 2.1 goal | Release 2.1 (run 035) | Run |
 | --- | --- | --- | --- | --- |
 | Function, crossings (sign-off) | pass | pass | pass (failed in run 034, mended) | 034, 035 |
-| Setup, every mode and corner | +2.4 ps | 0 or more | -1.0 ps (**missed** at 9 ends) | 035, sign-off |
+| Setup, every mode and corner | +2.4 ps | 0 or more | -1.0 ps (**missed** at 9 ends); +2.1 ps with the second round's floor at 1.5 ps (run 036, timing alone) | 035, 036, sign-off |
 | Hold at sign-off, every end, both modes, SS to FF | +1.7 ps; 47 ends under 5 ps | 5 ps or more on every end | +0.7 ps; 8 ends under 5 ps (**missed**; best: 19 ends, +1.3 ps, run 033) | 033, 035, `make grade-hold-margin` |
 | Hold buffers; of them scan shift | 5,161; 2,812 (largest class) | 4,100 or fewer; scan shift not the largest | 4,003; 1,058 (functional 1,674 largest) | 035, `make grade-hold-budget` |
 | Cell area (sign-off) | 7,822.8 um2 | 7,750 um2 or less | 7,719.6 um2 | 035, sign-off goal |
