@@ -167,19 +167,10 @@ proc located { insts } {
 # First stages of the synchronizers, those of the reset status included
 set ::first_stage_patterns {*sync_stage1* *reset_stage3*}
 
-proc is_first_stage { name } {
-  foreach pattern $::first_stage_patterns {
-    if { [string match $pattern $name] } {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Move the last flop that is no synchronizer first stage to the end of the chain
 proc end_on_ordinary_flop { chain } {
   for { set index [expr { [llength $chain] - 1 }] } { $index >= 0 } { incr index -1 } {
-    if { ![is_first_stage [[lindex $chain $index] getName]] } {
+    if { ![matches_any [[lindex $chain $index] getName] $::first_stage_patterns] } {
       set last [lindex $chain $index]
       return [concat [lreplace $chain $index $index] [list $last]]
     }
