@@ -297,6 +297,12 @@ without widening the windows, so they are not in the release (run 032).
 | Static IR drop | 1.61% VDD, 1.80% VSS | 3% or less per rail | 1.61% VDD, 1.80% VSS | 035, sign-off |
 | Every other limit and own check | pass | pass | pass: own checks 198 of 198, sign-off 28 of 31 | 035 |
 
+Run 033's figures come from commits `e1852d8` (layout) and `c10676c`
+(second ECO round), run 034's from `ecd1e36`, run 035's from the layout of
+`b4cef6f` with its views at `f59ffb6`, and run 036's from that commit with the
+setup floor given on the command line, the setting committed at `415da1b`.
+Release 2.0's figures are run 028's, at `25b8856`.
+
 Release 2.1 is not signed off. Run 034, the closing run at `ecd1e36`, signed
 off releases 1.0 to 1.2 again and failed the grade on its function and
 crossings, which the reorder had broken (run 034 gives the causes). With the
@@ -335,6 +341,11 @@ Open in release 2.1, each written down in its run record:
   inputs of lanes 1 to 7, which the hold repair after global routing adds
   although release 2.0 met hold there without them (runs 031 and 033). Why
   the repair adds them was not found.
+- The floorplan and scan check (`scripts/check_floorplan.py`) looks for a
+  chain ending on a `sync_stage1` flop only, not on a `reset_stage3` one, so
+  it passed run 034's chain 8, which the sign-off's crossings check failed.
+  The flow's rule now covers both; the check and a failing case for it are
+  still to come.
 - The chain table's failure cases (a chain cut short, a flop on two
   chains) were seen on two damaged copies of the database, by scripts that
   are not in the repository.
