@@ -525,6 +525,12 @@ class Netlist:
         return None
 
 
+# First stages of synchronizers that are scan flops: each sync_stage1, and
+# reset_stage3, the first stage of the reset status. No chain may end on one.
+# The layout's scan procedures keep the same list.
+FIRST_STAGES = ("sync_stage1", "reset_stage3")
+
+
 def check_chains(design, check):
     netlist = Netlist(design)
     faults = []
@@ -575,7 +581,7 @@ def check_chains(design, check):
         domains = sorted({domain(inst) for inst in members})
         if members and domains != [expected]:
             faults.append(f"chain {chain} holds flops of {domains}, not only {expected}")
-        if members and "sync_stage1" in plain(members[-1]):
+        if members and any(stage in plain(members[-1]) for stage in FIRST_STAGES):
             faults.append(f"chain {chain} ends on the synchronizer first stage {plain(members[-1])}")
     missing = sorted(plain(flop) for flop in flops if flop not in on_chain)
     if missing:

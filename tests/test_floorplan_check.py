@@ -60,6 +60,16 @@ def test_bad_floorplan_fails_each_check():
         assert fault in result.stdout, fault
 
 
+def test_chain_ending_on_a_first_stage_fails():
+    result = floorplan_check(ROOT / "tests" / "cases" / "bad_chain_end.def")
+    assert result.returncode == 1
+    for fault in [
+        "chain 1 ends on the synchronizer first stage u_lane[1].u_fifo.sync_stage1[0]",
+        "chain 8 ends on the synchronizer first stage u_hrst.reset_stage3",
+    ]:
+        assert fault in result.stdout, fault
+
+
 def test_placement_checks_pass_on_the_constraints():
     result = placement_check("constraints/func.sdc")
     assert result.returncode == 0
