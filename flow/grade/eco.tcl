@@ -424,6 +424,112 @@ foreach line $missed {
   puts "Window ECO: missed $line"
 }
 
+# Power, on the sign-off's wires only: a logic cell whose every path keeps
+# setup at or above PBUF_SIGNOFF_ECO_VT_MARGIN after the change takes the
+# next higher threshold flavour (SLVT to LVT, LVT to RVT), which draws less
+# leakage and internal power and only lengthens its paths. The flavours share
+# one layout, so no wire changes. Registers, clock gates and the clock
+# network keep their flavour, since the tree and its insertion delay are
+# signed off as built. A path under the margin keeps every cell, so its
+# slack moves only by the load of a changed cell's inputs.
+proc clock_cell { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
+      return 1
+    }
+    if { [$iterm isOutputSignal] && $net != "NULL" } {
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if { [llength $pin] > 0 && [llength [get_property $pin clocks]] > 0 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc output_setup_slack { inst } {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if { [llength $pin] == 0 } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc ends_hold_worst { names } {
+  set worst 1e9
+  foreach name $names {
+    foreach corner {fast slow} {
+      set slack [hold_slack $name $corner]
+      if { $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+if { [env_var_exists_and_non_empty PBUF_ECO_SPEF_SLOW] && [env_var_exists_and_non_empty PBUF_SIGNOFF_ECO_VT_MARGIN] } {
+  set vt_margin $::env(PBUF_SIGNOFF_ECO_VT_MARGIN)
+  set hold_before [ends_hold_worst [dict keys $ends]]
+  set next_flavour {SL L L R}
+  set swaps [dict create SL 0 L 0]
+  set kept 0
+  foreach pass {1 2} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour] } {
+        continue
+      }
+      if { [regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|TAP|FILL|DECAP)} $base] || [$inst isDoNotTouch]
+           || [string match spare_* [$inst getName]] || [clock_cell $inst] } {
+        continue
+      }
+      # A cell that this mode leaves untimed, such as a delay cell on a
+      # scan path, keeps its flavour
+      set slack [output_setup_slack $inst]
+      if { $slack < $vt_margin || $slack > 1e6 } {
+        continue
+      }
+      lappend candidates [list $slack [$inst getName] $base $flavour]
+    }
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate slack name base flavour
+      set inst [$block findInst $name]
+      set higher ${base}_ASAP7_75t_[dict get $next_flavour $flavour]
+      if { [$db findMaster $higher] == "NULL" } {
+        continue
+      }
+      replace_cell $name $higher
+      if { [output_setup_slack $inst] < $vt_margin } {
+        replace_cell $name ${base}_ASAP7_75t_$flavour
+        incr kept
+        continue
+      }
+      dict incr swaps $flavour
+    }
+    puts [format "Power ECO: pass %d, %d candidates" $pass [llength $candidates]]
+  }
+  set hold_after [ends_hold_worst [dict keys $ends]]
+  puts [format "Power ECO: %d cells from SLVT to LVT, %d from LVT to RVT, %d kept at the margin of %.1f ps" \
+    [dict get $swaps SL] [dict get $swaps L] $kept $vt_margin]
+  puts [format "Power ECO: worst hold of the ECO's ends %.2f ps before, %.2f ps after" \
+    $hold_before $hold_after]
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Place the new cells around the locked ones, and route what changed
 detailed_placement
 check_placement -verbose
