@@ -430,8 +430,8 @@ foreach line $missed {
 # leakage and internal power and only lengthens its paths. The flavours share
 # one layout, so no wire changes. Registers, clock gates and the clock
 # network keep their flavour, since the tree and its insertion delay are
-# signed off as built. A path under the margin keeps every cell, so its
-# slack moves only by the load of a changed cell's inputs.
+# signed off as built. A path under the margin keeps every cell, and no
+# change may take slack from it through the load of the cell's inputs.
 proc clock_cell { inst } {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -464,6 +464,30 @@ proc output_setup_slack { inst } {
     }
   }
   return $worst
+}
+
+# The output pins that drive a cell's inputs. A higher flavour changes the
+# load on them, and so the slack of their other paths.
+proc fanin_drivers { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if { [$driver isOutputSignal] } {
+        set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        if { [llength $pin] > 0 } {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc pins_slack { pins } {
+  lmap pin $pins { get_property $pin slack_max }
 }
 
 proc ends_hold_worst { names } {
@@ -511,8 +535,18 @@ if { [env_var_exists_and_non_empty PBUF_ECO_SPEF_SLOW] && [env_var_exists_and_no
       if { [$db findMaster $higher] == "NULL" } {
         continue
       }
+      set drivers [fanin_drivers $inst]
+      set drivers_before [pins_slack $drivers]
       replace_cell $name $higher
-      if { [output_setup_slack $inst] < $vt_margin } {
+      # A driver under the margin may lose nothing, and one above it may
+      # not fall under it
+      set worse 0
+      foreach before $drivers_before after [pins_slack $drivers] {
+        if { $after < $before - 0.01 && $after < $vt_margin } {
+          set worse 1
+        }
+      }
+      if { $worse || [output_setup_slack $inst] < $vt_margin } {
         replace_cell $name ${base}_ASAP7_75t_$flavour
         incr kept
         continue
