@@ -134,6 +134,11 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
 036   second ECO round with a  sign-off timing  +2.1      0         +0.7   0        0     46,635       7,720
       setup floor of 1.5 ps;
       the flow's setting now
+037   power step in the        sign-off timing  +0.45     0         +0.7   0        0     46,635       7,720
+      second ECO round: 3,196  and power
+      cells to a higher
+      threshold flavour; power
+      109.876 mW, goal met
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are
