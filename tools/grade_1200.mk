@@ -106,6 +106,27 @@ grade-chain-table: grade-source
 	  REPORT_DB=$(GRADE_CHAIN_DB) REPORT_OUT=$(abspath $(GRADE_CHAIN_TABLE)) | grep -E "^Scan chains|ERROR"
 	cat $(GRADE_CHAIN_TABLE)
 
+# The chain table must fail on a chain cut short and on a chain that forks,
+# each written as a damaged copy of the routed database
+.PHONY: grade-chain-table-bad
+
+grade-chain-table-bad: grade-source
+	@test -f $(GRADE_RESULTS)/$(GRADE_CHAIN_DB) || { echo "grade-chain-table-bad: no $(GRADE_CHAIN_DB) in $(GRADE_RESULTS)"; exit 1; }
+	@set -e; for damage in cut:FLW-0793 fork:FLW-0794; do \
+	  kind=$${damage%%:*}; code=$${damage#*:}; \
+	  rm -f $(GRADE_RESULTS)/chain_$$kind.odb; \
+	  $(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/chain_damage.tcl) RUN_LOG_NAME_STEM=chain_damage_$$kind \
+	    REPORT_DB=$(GRADE_CHAIN_DB) CHAIN_DAMAGE=$$kind > /dev/null; \
+	  if $(GRADE_FLOW_RUN) RUN_SCRIPT=$(abspath flow/grade/chain_table.tcl) RUN_LOG_NAME_STEM=chains_bad_$$kind \
+	      REPORT_DB=chain_$$kind.odb REPORT_OUT=$(abspath $(GRADE_DIR))/chain_table_bad_$$kind.txt > /dev/null 2>&1; then \
+	    echo "grade-chain-table-bad: the chain table passed the $$kind copy"; exit 1; \
+	  fi; \
+	  log=$(GRADE_LAYOUT_WORK)/logs/asap7/pbuf/base/chains_bad_$$kind.log; \
+	  grep -q "$$code" $$log || { echo "grade-chain-table-bad: the $$kind copy failed without $$code"; tail -5 $$log; exit 1; }; \
+	  echo "grade-chain-table-bad: $$kind copy failed as it should: $$(grep -m1 "$$code" $$log)"; \
+	  rm -f $(GRADE_RESULTS)/chain_$$kind.odb; \
+	done
+
 # Hold slack near the limit as the flow extracts it, for the gap to the
 # sign-off's extraction
 GRADE_GAP_DB ?= 7_eco.odb
