@@ -204,6 +204,8 @@ build-2-1:
 	$(MAKE) --no-print-directory grade-handoff
 	$(MAKE) --no-print-directory grade-handoff-check
 	$(MAKE) --no-print-directory grade-checks
+	$(MAKE) --no-print-directory grade-chain-table
+	$(MAKE) --no-print-directory grade-chain-table-bad
 	-$(MAKE) --no-print-directory grade-hold-budget
 
 SIGNOFF_THREADS_pbuf_1200 := 14
