@@ -92,3 +92,20 @@ Two variants were tried on the same layout:
 
 The step is the flow's setting (``b066d31``, ``ada08ea``). The closing run
 builds the grade with it from a clean checkout.
+
+The ports class of hold buffers
+-------------------------------
+
+The hold-class report of the layout (run 036's, whose hold buffers this run
+keeps), listed by target without its cut to the first six, puts 418 of the
+ports class's 819 buffers on the lane data registers
+``u_lane[*].u_rx.data_q``, one a register, and 289 on the ``hrdata``
+outputs. Release 2.0's report (``tests/cases/hold_classes_2_0.txt``) has
+256 on ``hrdata`` and none on the lane registers among its largest
+targets. The lane data inputs carry a fixed minimum input delay of 150 ps
+on their lane clock, with no reference register. At the sign-off, the 1,024
+hold ends of those registers at func FF keep at least 12.1 ps (mean 45.7
+ps) in release 2.0 (run 029) without the buffers, and 13.5 ps (mean 49.4
+ps) in this run with them, so the sign-off does not need them. Why the
+flow's repair after global routing reads these ends under its 9 ps margin
+was not found.

@@ -337,18 +337,13 @@ Open in release 2.1, each written down in its run record:
 - The ready trees of the plan are not in the release (run 032): with both
   polarities from a root at the pin they added a stage ahead of every select
   and lost setup on the ready paths.
-- The ports class of hold buffers holds 819 buffers (run 035), most of them on the lane
-  inputs of lanes 1 to 7, which the hold repair after global routing adds
-  although release 2.0 met hold there without them (runs 031 and 033). Why
-  the repair adds them was not found.
-- The floorplan and scan check (`scripts/check_floorplan.py`) looks for a
-  chain ending on a `sync_stage1` flop only, not on a `reset_stage3` one, so
-  it passed run 034's chain 8, which the sign-off's crossings check failed.
-  The flow's rule now covers both; the check and a failing case for it are
-  still to come.
-- The chain table's failure cases (a chain cut short, a flop on two
-  chains) were seen on two damaged copies of the database, by scripts that
-  are not in the repository.
+- The ports class of hold buffers holds 819 buffers (run 035): 418 single
+  buffers on the lane data registers `u_lane[*].u_rx.data_q`, which release
+  2.0 had none on, and 289 on the `hrdata` outputs (256 in 2.0). The
+  flow's hold repair after global routing adds them, although at sign-off
+  those lane registers keep at least 12.1 ps of hold at FF in release 2.0
+  without them (13.5 ps in 2.1 with them); why the flow reads them under
+  its margin was not found (runs 031 and 037).
 - From release 2.0, unchanged: the grade bench's five `hclk` phases and the
   3.07 throughput goal at two decimals; from releases 1.0 to 1.2,
   typical-only memory views, one extraction model, DRC on sampled windows,
