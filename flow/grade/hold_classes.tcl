@@ -19,7 +19,9 @@ foreach inst [$block getInsts] {
   foreach load $loads {
     lassign $load kind object
     set name [expr { $kind == "port" ? $object : [[$object getInst] getName] }]
-    regsub -all {\[[0-9]+\]} $name {[*]} name
+    # Bus bits, escaped or not, count as one target
+    regsub -all {\\?\[[0-9]+\\?\]} $name {[*]} name
+    regsub -all {\\} $name {} name
     regsub {\$_.*$} $name {} name
     dict incr targets [list $class $name]
     break
