@@ -96,16 +96,22 @@ builds the grade with it from a clean checkout.
 The ports class of hold buffers
 -------------------------------
 
-The hold-class report of the layout (run 036's, whose hold buffers this run
-keeps), listed by target without its cut to the first six, puts 418 of the
-ports class's 819 buffers on the lane data registers
+The hold-class report of the final layout (``reports/hold_classes_2_1.txt``,
+whose hold buffers are run 036's, since the power step adds none) puts 418
+of the ports class's 819 buffers on the lane data registers
 ``u_lane[*].u_rx.data_q``, one a register, and 289 on the ``hrdata``
-outputs. Release 2.0's report (``tests/cases/hold_classes_2_0.txt``) has
-256 on ``hrdata`` and none on the lane registers among its largest
-targets. The lane data inputs carry a fixed minimum input delay of 150 ps
-on their lane clock, with no reference register. At the sign-off, the 1,024
-hold ends of those registers at func FF keep at least 12.1 ps (mean 45.7
-ps) in release 2.0 (run 029) without the buffers, and 13.5 ps (mean 49.4
-ps) in this run with them, so the sign-off does not need them. Why the
-flow's repair after global routing reads these ends under its 9 ps margin
-was not found.
+outputs. Until this run the report counted each escaped bus bit of a
+register as a target of its own, so its six largest targets hid these 418;
+the script now counts a bus as one target. Release 2.0's report
+(``tests/cases/hold_classes_2_0.txt``, written before the mend) has 422
+buffers in the class, 315 of them on its six largest targets (256 on
+``hrdata``), so at most 107 sat on the lane registers. The lane data inputs carry a fixed minimum input delay of 150 ps
+on their lane clock, with no reference register. Each of the 418 sits between the
+port's input buffer and the register's data input. At the sign-off, the 512
+data inputs of those registers keep at least 66.0 ps of hold at func FF
+(mean 70.5 ps) in release 2.0 (run 029) and 69.0 ps (mean 78.6 ps) in this
+run, far above the flow's 9 ps repair margin, so the sign-off does not need
+the buffers. A session that times the routed layout as the ECO does, both
+corners loaded, also reads one such input without a buffer
+(``u_lane[3].u_rx.data_q[5]``) at 69.3 ps at FF. Why the flow's hold
+repair reads these inputs under its margin was not found.

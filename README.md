@@ -337,13 +337,15 @@ Open in release 2.1, each written down in its run record:
 - The ready trees of the plan are not in the release (run 032): with both
   polarities from a root at the pin they added a stage ahead of every select
   and lost setup on the ready paths.
-- The ports class of hold buffers holds 819 buffers (run 035): 418 single
-  buffers on the lane data registers `u_lane[*].u_rx.data_q`, which release
-  2.0 had none on, and 289 on the `hrdata` outputs (256 in 2.0). The
-  flow's hold repair after global routing adds them, although at sign-off
-  those lane registers keep at least 12.1 ps of hold at FF in release 2.0
-  without them (13.5 ps in 2.1 with them); why the flow reads them under
-  its margin was not found (runs 031 and 037).
+- The ports class of hold buffers holds 819 buffers (runs 035 and 037): 418
+  single buffers on the lane data registers `u_lane[*].u_rx.data_q` and 289
+  on the `hrdata` outputs (`reports/hold_classes_2_1.txt`), where release
+  2.0's whole class held 422, 256 of them on `hrdata`. The
+  flow's hold repair adds them, one on the data input of each such
+  register, although the sign-off reads at least 69.0 ps of hold at func FF
+  on those inputs (66.0 ps in release 2.0), far above the flow's 9 ps
+  margin; why the flow reads them under it was not found (runs 031 and
+  037).
 - From release 2.0, unchanged: the grade bench's five `hclk` phases and the
   3.07 throughput goal at two decimals; from releases 1.0 to 1.2,
   typical-only memory views, one extraction model, DRC on sampled windows,
