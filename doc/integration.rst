@@ -414,11 +414,8 @@ Release 2.1: the grade laid out again
 Release 2.1 replaces release 2.0's layout of the 1.2 GHz grade. It has the
 same RTL (release 1.2's), function, limits, outline, ports, pins, pin order
 and supply pins, so it drops into the place of release 1.2 and of release
-2.0. Its figures come from run 035, and ``views_2_1/`` holds the views of
-run 036, the same layout with its second ECO round's setup floor raised,
-which meets setup and hold at sign-off. Neither is signed off as a whole,
-so take these views for planning, not for the chip's sign-off, until the
-README's status says release 2.1 is released.
+2.0. Its figures come from run 038, the closing run that signed it off,
+and ``views_2_1/`` holds that layout's views, equal to its manifest.
 Release 2.0 stays buildable from its release commit ``ce6eedb``, and
 ``views_2_0/`` stays as released.
 
@@ -441,8 +438,19 @@ What changes:
   since the bit positions along each chain moved. Every chain still shifts
   inverted at each flop (``SDFH`` has only ``QN``).
 - Timing models: ``views_2_1/pbuf_slow.lib`` and ``pbuf_fast.lib``.
-- Power: 109.91 mW at the workload (109.89 mW in release 2.0, 99.7 mW in release 1.2), and a static drop of 1.61% on VDD and 1.80% on VSS, on the same grid and bumps (sign-off of run 035). ``reports/power_groups_2_1.txt`` splits the power by group and by unit; its memory figures are estimates.
-- The netlist, the DEF and the GDS are new, with 46,629 placed cells and
+- Power: 109.876 mW at the workload (109.894 mW in release 2.0, 99.7 mW in
+  release 1.2), and a static drop of 1.61% on VDD and 1.80% on VSS, on the
+  same grid and bumps (sign-off of run 038). ``reports/power_groups_2_1.txt``
+  splits the power by group and by unit; its memory figures are estimates.
+- Threshold flavours: 3,196 logic cells off the clock network have a
+  higher flavour than the repair left them (761 of them from SLVT to RVT),
+  where every path through them keeps 20 ps of setup; the SLVT share is
+  2.8%.
+- Timing at the ports: setup +0.45 ps at func SS on the ready inputs, and
+  hold +0.70 ps at func FF (``u_slice[3].u_unit.cell_out`` from
+  ``ch3_ready``); 9 port registers keep under 5 ps of hold at FF, so a top
+  that adds skew at the ready inputs should time them flat.
+- The netlist, the DEF and the GDS are new, with 46,635 placed cells and
   890 spare cells in 89 groups, none in use. ``views_2_1/MANIFEST.sha256``
   holds their checksums and ``views_2_1/gray_buses.rst`` the Gray report.
 

@@ -139,6 +139,10 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
       cells to a higher
       threshold flavour; power
       109.876 mW, goal met
+038   closing run of 1.0 to    whole sign-off   +0.45     0         +0.7   0        0     46,635       7,720
+      2.1 from a clean         of four
+      checkout of b21d1ee,     releases
+      SIGNOFF PASS for each
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are

@@ -18,37 +18,30 @@ strip at the east.*
 
 ## Status
 
-Releases 1.0, 1.1, 1.2 and 2.0 are **signed off**; release 2.1 is **not yet
-signed off**. Release 1.0 is the layout that `make signoff` builds from the
-RTL. Release 1.1 adds the interrupt output `irq` and 74 spare-cell groups as
-an ECO on that layout (`signoff/pbuf_eco.toml`), and release 1.2 changes the
-loss-of-lock count in metal alone, on two of those spares
-(`signoff/pbuf_eco_1_2.toml`). Release 2.0 is the 1.2 GHz grade
-(`signoff/pbuf_1200.toml`): release 1.2's RTL laid out anew at 833.333 ps,
-a drop-in for 1.2 with the same outline, pins, pin order and supply pins,
-signed off and released at commit `ce6eedb` (runs 028 and 029), which still
-builds it. Release 2.1 lays the same grade out again, with its scan chains
-reordered by clock leaf and a second ECO round on the sign-off's timing, and
-the main line now builds it in place of 2.0.
+Releases 1.0, 1.1, 1.2, 2.0 and 2.1 are **signed off**. Release 1.0 is the
+layout that `make signoff` builds from the RTL. Release 1.1 adds the
+interrupt output `irq` and 74 spare-cell groups as an ECO on that layout
+(`signoff/pbuf_eco.toml`), and release 1.2 changes the loss-of-lock count in
+metal alone, on two of those spares (`signoff/pbuf_eco_1_2.toml`). Release
+2.0 is the 1.2 GHz grade (`signoff/pbuf_1200.toml`): release 1.2's RTL laid
+out anew at 833.333 ps, a drop-in for 1.2 with the same outline, pins, pin
+order and supply pins, released at commit `ce6eedb` (runs 028 and 029),
+which still builds it. Release 2.1 lays the same grade out again, with its
+scan chains reordered by clock leaf, a second ECO round on the sign-off's
+timing and a power step in that round, and the main line builds it in place
+of 2.0.
 
 The last closing run, `make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout of `ecd1e36` (run 034), rebuilt 1.0, 1.1 and 1.2 with their
-checksums and gave **SIGNOFF PASS** for each (29, 30 and 31 checks passed).
-It gave **SIGNOFF FAIL** for release 2.1: the reorder had moved a shared
-buffer with a chain's output port, which changed two registers and a memory
-input, and ended one chain on a reset synchronizer's first stage. Both are
-mended (`b4cef6f`), and release 1.0 rebuilds with the same checksum after the
-change. The grade laid out again with the fixes (run 035, at `f59ffb6`)
-passes 28 of the sign-off's checks, function and crossings
-among them, but misses setup by up to 1.0 ps at 9 ready-path ends, which the
-second ECO round's threshold-flavour swaps slowed, and its power goal by
-0.02 mW (109.914 against release 2.0's 109.894 mW). With the round's setup floor raised to 1.5 ps the
-same layout meets setup (+2.1 ps) and hold (+0.7 ps) at sign-off (run 036,
-whose views are now in `views_2_1/`), but the rest of its sign-off, a new
-closing run of all four releases and the release run are still to come, so `runs/signoff.csv` holds the record of run 028, and
-the pending list `signoff/pending` is empty. The release sign-offs passed at
+checkout of `b21d1ee` (run 038), rebuilt every release, 2.1's views byte for
+byte, and gave **SIGNOFF PASS** for 1.0, 1.1, 1.2 and 2.1 (29, 30, 31 and 30
+checks passed); `runs/signoff.csv` holds its record, and the pending list
+`signoff/pending` is empty. Release 2.1 meets its setup, hold-buffer, cell
+area and power targets; its own target of 5 ps of hold on every end is
+missed at 9 port registers after three attempts, and stays listed below
+with the other open items. The release sign-offs passed at
 the release commits (1.0 at `7d5e694`, run 015; 1.1 at `c9e6ccb`, run 017;
-1.2 at `19da34c`, run 021; 2.0 at `ce6eedb`, run 029). A release is named by
+1.2 at `19da34c`, run 021; 2.0 at `ce6eedb`, run 029; 2.1 in the release
+section below). A release is named by
 its commit: `git checkout COMMIT` in a clone, then `make signoff`, builds
 and signs it off (with the releases before it from 1.1 on). The project's
 own checks passed on every layout (195 items on 1.0, 198 on 1.1, 1.2, 2.0
@@ -258,11 +251,11 @@ Open in release 1.2, besides what stays open from 1.0 and 1.1:
 <img src="doc/images/pbuf_2_1_routed.png" alt="Routed layout of release 2.1" width="400">
 <img src="doc/images/pbuf_2_1_port_group.png" alt="Channel 3 port group of release 2.1" height="600">
 
-*Left: release 2.1's first routed die, run 033, with the frame of the close-up.
-Right: channel 3's port group: the 263 port registers (blue), the ready
-buffers and inverters from `ch3_ready` (orange), the select cells (cyan),
-the ECO's delay cells (magenta) and the clock leaves of the registers
-(green).*
+*Left: release 2.1's routed die, the layout of runs 037 and 038, with the
+frame of the close-up. Right: channel 3's port group: the 263 port registers
+(blue), the ready buffers and inverters from `ch3_ready` (orange), the select
+cells (cyan), the ECO's delay cells (magenta) and the clock leaves of the
+registers (green).*
 
 Release 2.1 replaces release 2.0's layout of the 1.2 GHz grade with the same
 RTL, limits, bench, outline, ports, pins, pin order and supply pins, so it
@@ -272,66 +265,70 @@ changes no function. Release 2.0 stays buildable from its release commit
 `views_2_1/`. `make build-2-1` builds it from synthesis to the views and own
 checks, and `make signoff` signs it off after releases 1.0 to 1.2.
 
-Two changes make the layout. Each scan chain is reordered by clock leaf
+Three changes make the layout. Each scan chain is reordered by clock leaf
 inside the clock-tree stage, before the repair (`flow/scan_procs.tcl`, which
 the placement-time stitch and the scan reports share), so 95% of the hops
 join flops on one leaf and scan shift is no longer the largest class of hold
 buffers. The ECO then runs a second round (`make grade-eco-signoff`) on the
 sign-off's own extraction and timing of the first round's layout, holding
-every end to 5.3 ps of hold where setup keeps 0.3 ps. The balanced ready
-trees of the plan were laid out twice and cost setup on the ready paths
-without widening the windows, so they are not in the release (run 032).
+every end to 5.3 ps of hold where setup keeps 1.5 ps. Last, in the same
+round, each logic cell off the clock network whose paths all keep 20 ps of
+setup takes the next higher threshold flavour, which saves power without
+new wires (3,196 cells, run 037). The balanced ready trees of the plan were
+laid out twice and cost setup on the ready paths without widening the
+windows, so they are not in the release (run 032).
 
-| Target | Release 2.0 (run 028) | Release 2.1 goal | Release 2.1 (run 035) | Run |
+| Target | Release 2.0 (run 028) | Release 2.1 goal | Release 2.1 (run 038) | Run |
 | --- | --- | --- | --- | --- |
-| Function, crossings (sign-off) | pass | pass | pass (failed in run 034, mended) | 034, 035 |
-| Setup, every mode and corner | +2.4 ps | 0 or more | -1.0 ps (**missed** at 9 ends); +2.1 ps with the second round's floor at 1.5 ps (run 036, timing alone) | 035, 036, sign-off |
-| Hold at sign-off, every end, both modes, SS to FF | +1.7 ps; 47 ends under 5 ps | 5 ps or more on every end | +0.7 ps; 8 ends under 5 ps (**missed**; best: 19 ends, +1.3 ps, run 033) | 033, 035, `make grade-hold-margin` |
-| Hold buffers; of them scan shift | 5,161; 2,812 (largest class) | 4,100 or fewer; scan shift not the largest | 4,003; 1,058 (functional 1,674 largest) | 035, `make grade-hold-budget` |
-| Cell area (sign-off) | 7,822.8 um2 | 7,750 um2 or less | 7,719.6 um2 | 035, sign-off goal |
-| Power at the workload | 109.89 mW | no more than 2.0's, split by group | 109.91 mW (**missed** by 0.02 mW: 109.914 against 109.894) | 035, sign-off goal, `reports/power_groups_2_1.txt` |
-| `core_clk` insertion, skew | 325.5 ps, 61.0 ps | 325.5 ps or less, 80 ps or less | 325.0 ps, 61.0 ps | 035, own checks |
-| Lane clocks; Gray delay, spread; first stages | 153.1 / 37.2 ps; 562.5 / 171.8 ps; 585.4 ps | limits | 153.9 / 37.8 ps; 584.1 / 174.4 ps; 584.9 ps | 035, own checks, `views_2_1/gray_buses.rst` |
-| Placed cells, utilization | 47,929, 59.1% | about 52,000 estimated | 46,629, 58.8% | 035, sign-off |
-| SLVT share | 5.1% | 28% allowed | 4.6% | 035, own checks |
-| Static IR drop | 1.61% VDD, 1.80% VSS | 3% or less per rail | 1.61% VDD, 1.80% VSS | 035, sign-off |
-| Every other limit and own check | pass | pass | pass: own checks 198 of 198, sign-off 28 of 31 | 035 |
+| Function, crossings (sign-off) | pass | pass | pass (failed in run 034, mended) | 034, 038 |
+| Setup, every mode and corner | +2.4 ps | 0 or more | +0.45 ps (func SS) | 038, sign-off |
+| Hold at sign-off, every end, both modes, SS to FF | +1.7 ps; 47 ends under 5 ps | 5 ps or more on every end | +0.70 ps; 9 ends under 5 ps, all func FF (**missed** after three attempts; fewest: 8 ends, run 035) | 033, 035, 038, `make grade-hold-margin` |
+| Hold buffers; of them scan shift | 5,161; 2,812 (largest class) | 4,100 or fewer; scan shift not the largest | 4,003; 1,058 (functional 1,674 largest) | 038, `make grade-hold-budget` |
+| Cell area (sign-off) | 7,822.8 um2 | 7,750 um2 or less | 7,720.1 um2 | 038, sign-off goal |
+| Power at the workload | 109.894 mW | no more than 2.0's, split by group | 109.876 mW | 037, 038, sign-off goal, `reports/power_groups_2_1.txt` |
+| `core_clk` insertion, skew | 325.5 ps, 61.0 ps | 325.5 ps or less, 80 ps or less | 325.0 ps, 61.0 ps | 038, own checks |
+| Lane clocks; Gray delay, spread; first stages | 153.1 / 37.2 ps; 562.5 / 171.8 ps; 585.4 ps | limits | 153.9 / 37.8 ps; 584.1 / 174.4 ps; 557.5 ps | 038, own checks, `views_2_1/gray_buses.rst` |
+| Placed cells, utilization | 47,929, 59.1% | about 52,000 estimated | 46,635, 58.8% | 038, sign-off |
+| SLVT share | 5.1% | 28% allowed | 2.8% | 038, own checks |
+| Static IR drop | 1.61% VDD, 1.80% VSS | 3% or less per rail | 1.61% VDD, 1.80% VSS | 038, sign-off |
+| Every other limit and own check | pass | pass | pass: own checks 198 of 198, sign-off 30 of 30 | 038 |
 
-Run 033's figures come from commits `e1852d8` (layout) and `c10676c`
-(second ECO round), run 034's from `ecd1e36`, run 035's from the layout of
-`b4cef6f` with its views at `f59ffb6`, and run 036's from that commit with the
-setup floor given on the command line, the setting committed at `415da1b`.
-Release 2.0's figures are run 028's, at `25b8856`.
+Run 038's figures come from a clean checkout of `b21d1ee`, whose layout and
+views are those of run 037 (commits `b066d31` and `ada08ea` for the power
+step). Runs 033 to 036 came from `e1852d8`, `c10676c`, `ecd1e36`, `b4cef6f`
+and `415da1b`, each given in its record. Release 2.0's figures are run
+028's, at `25b8856`.
 
-Release 2.1 is not signed off. Run 034, the closing run at `ecd1e36`, signed
-off releases 1.0 to 1.2 again and failed the grade on its function and
-crossings, which the reorder had broken (run 034 gives the causes). With the
-fixes the grade's own sign-off (run 035) passes every check but `slack`:
-setup misses by up to 1.0 ps on ready paths of channel 1 at SS, which the
-second ECO round's threshold-flavour swaps slowed. The scan flush of every
-chain, the reset check, the floorplan and scan check, the pin orders and
-the supply pins (58 shapes equal to release 1.2's) pass on this layout.
+Release 2.1 is signed off by run 038's `make signoff`: SIGNOFF PASS with
+every check, the goals met (cell area 7,720.1 of at most 7,750 um2, power
+109.876 of at most 109.894 mW), the views equal to `views_2_1/MANIFEST.sha256`,
+and the scan flush of every chain, the reset check, the floorplan and scan
+check, the pin orders and the supply pins (58 shapes equal to release 1.2's)
+passing. The floorplan and scan check now also fails a chain that ends on
+`reset_stage3` (`tests/cases/bad_chain_end.def`), and `make
+grade-chain-table-bad` shows the chain table failing on a cut and on a forked
+chain. The power step took the first-stage slack from 584.9 to 557.5 ps, on
+the core reset's path from `reset_stage2` to `reset_stage3`, which the
+sign-off's constraints time at a whole core period; the limit is 416.7 ps.
 
 Open in release 2.1, each written down in its run record:
 
-- Setup on the second ECO round's layout missed by 1.0 ps in run 035 and is
-  met with the round's floor at 1.5 ps (run 036, sign-off timing only). The
-  whole sign-off of that layout, a closing run of all four releases from a
-  clean checkout and the release run of 2.1 are still to come.
-- Power at the workload is 0.02 mW over release 2.0's (run 035), so the
-  power goal fails. The memories and the clock network draw the same or
-  less, and the logic and the delay cells 0.04 mW more
-  (`reports/power_groups_2_1.txt`).
+- Setup is met by 0.45 ps at func SS on the ready path from `ch1_ready` to
+  `u_slice[1].u_unit.ch_data[229]`. It was +2.1 ps before the power step,
+  which changed no cell of that path: the register nearest the mean clock
+  arrival, from which the sign-off counts the ready ports' budget, moved
+  1.7 ps later, and why was not found (run 037).
 - Hold of 5 ps on every end is missed after three attempts: the two ready
   trees of run 032 and the sign-off-timed second ECO round of run 033. On
   run 035's layout 8 port registers keep 0.7 to 5 ps at func FF, and on run
   033's 19 kept 1.3 to 5 ps (the queue and `cell_out` registers, and
   `ch_data` registers of channels 1 and 3), because none has
   the setup for a whole delay cell (about 17.5 ps of setup for 8 ps of
-  hold) and a threshold-flavour step gives too little. A probe that moved
+  hold) and a threshold-flavour step gives too little. Run 038's layout has
+  9 such ends at func FF, 0.7 to 5.0 ps (`make grade-hold-margin`). A probe that moved
   short registers to an earlier clock leaf nearby found no leaf for the
-  queue registers, the worst of them (run 033). On run 035's layout one
-  end, `u_slice[3].u_unit.cell_out`, has a window sum of 3.4 ps, under the
+  queue registers, the worst of them (run 033). On run 038's layout, as on
+  run 035's, one end, `u_slice[3].u_unit.cell_out`, has a window sum of 3.4 ps, under the
   5 ps that delay alone can reach (`reports/port_window_2_1.txt`; release
   2.0 had none, `reports/port_window_2_0.txt`).
 - The ready trees of the plan are not in the release (run 032): with both
