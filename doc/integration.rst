@@ -414,8 +414,9 @@ Release 2.1: the grade laid out again
 Release 2.1 replaces release 2.0's layout of the 1.2 GHz grade. It has the
 same RTL (release 1.2's), function, limits, outline, ports, pins, pin order
 and supply pins, so it drops into the place of release 1.2 and of release
-2.0. Its figures come from run 038, the closing run that signed it off,
-and ``views_2_1/`` holds that layout's views, equal to its manifest.
+2.0. It is released at commit ``32fab43`` (run 039); its figures come from
+run 038, the closing run that signed it off, and ``views_2_1/`` holds that
+layout's views, equal to its manifest.
 Release 2.0 stays buildable from its release commit ``ce6eedb``, and
 ``views_2_0/`` stays as released.
 

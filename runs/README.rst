@@ -143,6 +143,9 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
       2.1 from a clean         of four
       checkout of b21d1ee,     releases
       SIGNOFF PASS for each
+039   release 2.1 at 32fab43   release sign-off +0.45     0         +0.7   0        0     46,635       7,720
+      (release), SIGNOFF
+      PASS with --release
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are

@@ -40,8 +40,8 @@ area and power targets; its own target of 5 ps of hold on every end is
 missed at 9 port registers after three attempts, and stays listed below
 with the other open items. The release sign-offs passed at
 the release commits (1.0 at `7d5e694`, run 015; 1.1 at `c9e6ccb`, run 017;
-1.2 at `19da34c`, run 021; 2.0 at `ce6eedb`, run 029; 2.1 in the release
-section below). A release is named by
+1.2 at `19da34c`, run 021; 2.0 at `ce6eedb`, run 029; 2.1 at `32fab43`,
+run 039). A release is named by
 its commit: `git checkout COMMIT` in a clone, then `make signoff`, builds
 and signs it off (with the releases before it from 1.1 on). The project's
 own checks passed on every layout (195 items on 1.0, 198 on 1.1, 1.2, 2.0
@@ -299,7 +299,11 @@ step). Runs 033 to 036 came from `e1852d8`, `c10676c`, `ecd1e36`, `b4cef6f`
 and `415da1b`, each given in its record. Release 2.0's figures are run
 028's, at `25b8856`.
 
-Release 2.1 is signed off by run 038's `make signoff`: SIGNOFF PASS with
+Release 2.1 is commit `32fab43`. At that commit `signoff run
+signoff/pbuf_1200.toml -D grade=build/grade_1200 --release` gave **SIGNOFF
+PASS** with the release bars (run 039): 31 checks passed and the record
+check found every main figure equal to `runs/signoff.csv`. It is signed off
+by run 038's `make signoff`: SIGNOFF PASS with
 every check, the goals met (cell area 7,720.1 of at most 7,750 um2, power
 109.876 of at most 109.894 mW), the views equal to `views_2_1/MANIFEST.sha256`,
 and the scan flush of every chain, the reset check, the floorplan and scan
@@ -534,7 +538,11 @@ of the hold budget and margin checks, it passed 28 steps in 36 minutes 30
 seconds with an empty HOME, at low priority beside the closing run 034, which
 held 8 to 14 threads. At `7f9f419`, with the reorder's fixes, it passed the
 same 28 steps in 16 minutes 9 seconds, in a clean clone with an empty HOME,
-at low priority beside run 035's layout, which held 8 threads.
+at low priority beside run 035's layout, which held 8 threads. At
+`93e48e5`, with the floorplan check's new bad input, it passed the same 28
+steps in 19 minutes 23 seconds, in a clean clone with an empty HOME, at low
+priority beside the closing run 038; at `32fab43`, the release 2.1 commit,
+in 28 minutes, beside the release run 039, which held 14 threads.
 
 `make signoff` rebuilds everything to GDS, runs the project's own checks
 (clock insertion and skew, Gray buses and synchronizers with the per-bus
@@ -550,12 +558,14 @@ the next release's build at 7 threads each, and the 1.2 sign-off starts when
 the 1.1 one has ended, so that no two write the record at once, and runs at
 14. Last, it builds the 1.2 GHz grade from its synthesis to GDS, its two ECO
 rounds (the second on the sign-off's extraction and timing of the first),
-views and own checks with the hold-buffer budget, compares its views with
+views and own checks with the chain table and its failing cases and the
+hold-buffer budget, compares its views with
 `views_2_1/MANIFEST.sha256`, runs its whole sign-off at 14 threads once the
 1.2 one has ended, and then writes the power split by group
 (`reports/power_groups_2_1.txt`) and checks every end's hold margin. A
 missed hold budget or margin is printed and listed, and the run goes on. It
-runs outside CI and took 143 minutes in run 034 (133 in run 028).
+runs outside CI and took 150 minutes in run 038 (143 in run 034, 133 in
+run 028).
 `make handoff` writes the hand-off views (GDS, DEF, database, LEF, Liberty at
 SS and FF, netlists, SPEF, standalone SDC of both modes) into `build/handoff`;
 the text views are committed in `views/` and the large ones are checked
