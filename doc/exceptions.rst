@@ -177,8 +177,8 @@ is 700 ps, and no crossing has a hold check.
        ``set_false_path -hold -from [get_clocks rx_clk_*]
        -to [get_cells *u_core.u_status_sync.sync_stage1*]``
      - A level from the lane's reset synchronizer. A lane reset lasts at
-       least 16 cycles of the slowest clock, far longer than the core needs
-       to see it.
+       least 16 cycles of the slowest functional clock, a lane clock (41 ns),
+       far longer than the core needs to see it.
      - ``test=lane_reset`` and ``test=core_reset`` (resets at random
        offsets, design review S4)
    * - X6
@@ -195,7 +195,7 @@ is 700 ps, and no crossing has a hold check.
        -to [get_cells {*u_rx.u_core_status_sync.sync_stage1*
        *u_regs.u_core_status_sync.sync_stage1*}]``
      - A level from the core's reset synchronizer, held for at least 16
-       cycles of the slowest clock.
+       cycles of the slowest functional clock, a lane clock (41 ns).
      - ``test=core_reset`` (an access open at the reset ends with ERROR,
        design review R3)
    * - X7

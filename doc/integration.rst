@@ -124,11 +124,11 @@ Resets
 Every domain has its own active-low reset pin, asserted asynchronously and
 released through a two-flop synchronizer inside the block, so you may drive
 the pins from any clock. At power-up, hold every reset pin low together, with
-every clock running, for at least 16 cycles of the slowest clock. The order of
-release does not matter, because each domain waits for the others' reset
-status. A lone core or lane reset must also last 16 cycles of the slowest
-clock, and ``hresetn`` alone may be as short as one ``hclk`` cycle. The
-Specification (Resets) says what each reset clears.
+every clock running, for at least 16 cycles of the slowest functional clock,
+a lane clock (41 ns). The order of release does not matter, because each
+domain waits for the others' reset status. A lone core or lane reset must
+also last that long, and ``hresetn`` alone may be as short as one ``hclk``
+cycle. The Specification (Resets) says what each reset clears.
 
 Crossings
 ---------

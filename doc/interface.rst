@@ -184,7 +184,8 @@ Each rising edge of ``rx_clk[l]`` carries one word. The word kinds, the marker
 values and the scrambler are in the specification. A lane needs a marker on all
 eight lanes at one position to lock. The block accepts up to 24 words of
 skew between the lanes, and a transmitter must put at least one idle or data
-word between a marker and the next cell.
+word between a marker and the next cell. Markers must be at least 64 words
+apart.
 
 Channel ports
 -------------
@@ -195,7 +196,8 @@ low, ``chS_data``, ``chS_tag`` and ``chS_valid`` hold. From the end of a core
 reset until the first beat, ``chS_tag`` is 0 and ``chS_data`` is undefined. A cell is two beats in
 a row on one channel, ``chS_tag`` low and then high, and the two beats of a
 cell are never split by a beat of another cell. ``chS_valid`` can fall between
-the two beats of a cell.
+the two beats of a cell. A core reset between the two beats ends the cell
+after its first beat, and the next beat is then the first half of a new cell.
 
 The four channels are independent. Cells of one queue can be spread over all
 four, and within one channel they leave in the order in which they were
@@ -212,7 +214,8 @@ Control port
 The control port is an AHB-Lite slave. A transfer starts in a cycle with
 ``hsel``, ``hready`` and ``htrans[1]`` high. Only 32-bit transfers
 (``hsize`` = 2) at word-aligned addresses are supported. Any other size or
-alignment, and any unmapped address, gets an ERROR response with no effect.
+alignment, and any unmapped address, gets an ERROR response at once, with no
+effect.
 Offsets 0x00 to 0x3C are mapped, and from release 1.1 so are 0x40 and 0x44.
 Every other offset up to 0xFC is unmapped. Address bits 31:8 are ignored
 (0xFFFF_FF40 is ``IRQ_STATUS``, for example). ``hburst`` and ``hprot`` are
@@ -225,15 +228,16 @@ zero-wait OKAY response.
 Every register lives in the core domain, so a transfer takes several
 ``hclk`` cycles, with ``hreadyout`` low until its response. An ERROR response
 takes the usual two cycles, the first with ``hreadyout`` low. A transfer that
-starts while the core is in reset gets one wait cycle and then ERROR.
+starts while the core is in reset gets one wait cycle with OKAY and then the
+two-cycle ERROR response.
 
 A transfer that is open when the core enters reset ends in one of two ways.
 If the core had not yet performed it, the transfer gets ERROR and is never
 performed, neither before nor after the reset. This is always the case when
-``core_rst_n`` falls before the first rising edge of ``hclk`` in the
-transfer's data phase. If the core had already performed it, the transfer
-completes OKAY. A read then returns the value from before the reset, and the
-reset clears what a write set. If ``core_rst_n`` falls later than that edge,
+``core_rst_n`` falls before the rising edge of ``hclk`` that ends the first
+cycle of the transfer's data phase. If the core had already performed it, the
+transfer completes OKAY. A read then returns the value from before the reset,
+and the reset clears what a write set. If ``core_rst_n`` falls later than that edge,
 either outcome can occur, and the response tells you which one did.
 
 Registers
@@ -261,7 +265,7 @@ Registers
      - ``STATUS``
      - RO
      - (live)
-     - bit 0 ``LOCKED``; bits 15:8 ``LANE_HELD`` (lane holds at a marker); bits 23:16 ``LANE_RESET`` (lane reset status as seen by the core); bit 24 ``TABLE_CLEARING``
+     - bit 0 ``LOCKED``; bits 15:8 ``LANE_HELD`` (lane holds at a marker in search, 0 in lock); bits 23:16 ``LANE_RESET`` (lane reset status as seen by the core); bit 24 ``TABLE_CLEARING``; other bits read 0
    * - 0x0C
      - ``SCRATCH``
      - RW
@@ -381,7 +385,7 @@ simulation shows smaller figures.
      - 4 core cycles + 3 ``hclk`` cycles
    * - ``hresetn`` falls
      - ``irq`` is low
-     - 3 ``hclk`` cycles
+     - 4 ``hclk`` cycles
    * - ``hresetn`` rises
      - ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` again
      - 6 ``hclk`` cycles

@@ -32,12 +32,13 @@ In scan shift mode (``shift``) ``scan_mode`` and ``scan_en`` are high, and a
 test clock multiplexer ahead of every functional clock tree selects
 ``scan_clk``, so every register shifts on ``scan_clk``.
 
-The eight lanes of a link come from one transmitter, so in normal operation
-they share one average frequency and differ only by jitter and wander, which
-the deskew depth absorbs. Each lane clock can still lie anywhere within
-±100 ppm. A lane that runs faster than the lane the core is paced by fills
-its buffer, and the block then drops lock and realigns (see Lane buffer
-overflow).
+The eight lanes of a link must share one mean frequency, so that their skew
+stays within the 24 words that the block absorbs. They come from one
+transmitter and differ only by jitter and wander. The ±100 ppm of the table
+bounds the link, not the difference between its lanes. When a lane drifts out
+of the skew window, a lane buffer fills. The overflow is reported (``LANE_l``,
+``LANE_OVERFLOW`` and the loss of lock), but the cells are not protected while
+the lane stays outside the window.
 
 Data path
 ---------
@@ -121,8 +122,10 @@ reset, so no cell of an older epoch arrives after one of the new epoch. The
 read side must always accept the cell it expects, even when its reorder store
 is full, or it can deadlock. A queue that receives no cell through 256 core
 resets in a row sees its epoch come round again, and its next cell 0 can then
-be taken for an old one; the read side must treat a gap of that length as a
-restart.
+be taken for an old one. The read side sees core resets only through the
+epochs of the cells it receives, so it cannot count them. Whatever resets the
+core must count instead: software that resets the core 256 times with no
+cell delivered must also restart the read side.
 
 Pipeline
 ~~~~~~~~
@@ -234,8 +237,8 @@ marker, so ``LANE_HELD`` reads 0, and markers are still counted.
 Lane buffer overflow
 ~~~~~~~~~~~~~~~~~~~~
 
-A lane whose buffer fills drops lock through its overflow toggle, so a cell
-is never merged from words of different positions. After an overflow, the
+A lane whose buffer fills drops lock through its overflow toggle, so no cell
+is merged across the gap of the refused words. After an overflow, the
 lane does not hold at any marker written before the refused word: it searches
 on until its commit pointer reaches the write pointer that was seen with the
 overflow. Otherwise the aligner could lock again on a marker still in the
@@ -247,7 +250,10 @@ lane reset alone never shows the core a false overflow. A buffer that fills
 while the core is not reading the lane refuses at least three words, because
 the write side sees the commit pointer through a two-flop synchronizer.
 
-Markers need not come at a fixed spacing. The block checks only that, in
+Markers need not come at a fixed spacing, but they must be at least 64 words
+apart (Interface, Lanes). A lane that restarts one marker period ahead of the
+others looks like skew unless that period exceeds the 24 words of skew and the
+28 words of the give-up threshold together. The block checks only that, in
 lock, all eight lanes show their markers at the same position.
 
 Lane reset alone
@@ -432,9 +438,10 @@ Reset            What it clears alone
 ``core_rst_n``   all core logic, the slices' contents, the aligner's lock and
                  the queue table (by the clearing pass); the epoch advances;
                  each write side stops writing while it sees the status;
-                 ``chS_valid`` is low throughout; from release 1.1 it sets
-                 ``CORE_RESET`` and its enable and clears the other status
-                 and enable bits, and ``irq_pending`` is set
+                 ``chS_valid`` is low from the third rising edge of
+                 ``core_clk`` after ``core_rst_n`` falls; from release 1.1
+                 it sets ``CORE_RESET`` and its enable and clears the other
+                 status and enable bits, and ``irq_pending`` is set
 ``hresetn``      the AHB interface only; registers and traffic carry on;
                  from release 1.1 also the second stage of the interrupt
                  synchronizer, so ``irq`` is low while ``IRQ_STATUS`` and
@@ -442,15 +449,21 @@ Reset            What it clears alone
 ================ ============================================================
 
 Power-up requires every reset pin low together, with every clock running, for
-at least 16 cycles of the slowest clock. A core or lane reset alone must also
-last at least 16 cycles of the slowest clock, because the toggle rules of the
-control port need the core reset to be seen in ``hclk`` while it lasts, and
-the pointer rules need a lane reset to be seen in the core. ``hresetn`` alone
-may be as short as one ``hclk`` cycle. After ``hresetn`` rises, the control
-port takes a transfer from the fifth rising edge of ``hclk``. No port accepts a transfer while the
-logic behind it is in reset: lane words are not written, ``chS_valid`` is
-low, and the AHB interface keeps ``hreadyout`` high and ``hresp`` OKAY and
-takes no access.
+at least 16 cycles of the slowest functional clock, a lane clock (41 ns). A
+core or lane reset alone must also last that long, because the toggle rules
+of the control port need the core reset to be seen in ``hclk`` while it
+lasts, and the pointer rules need a lane reset to be seen in the core.
+``hresetn`` alone may be as short as one ``hclk`` cycle.
+
+No port accepts a transfer while the logic behind it is in reset. No lane
+word that arrives during a lane or core reset is delivered, ``chS_valid``
+falls as the table gives, and the AHB interface keeps ``hreadyout`` high and
+``hresp`` OKAY and takes no access. After ``hresetn`` rises, the control port
+takes a transfer from the fifth rising edge of ``hclk``.
+
+After a core reset the lanes restart writing at different edges. With
+markers 64 words apart, the block locks at the first marker that all eight
+lanes write after the reset.
 
 Crossings
 ---------
@@ -552,7 +565,10 @@ The block must sustain one cell per lane word. At the fastest lane clock
 cycles, or 0.368 cells a cycle. The dispatcher
 takes 0.5 cells a cycle and each slice accepts 0.5 cells a cycle, so both
 leave 36% of margin over line rate. With ``chS_ready`` high, each slice drains
-0.5 cells a cycle.
+0.5 cells a cycle when it takes no cells. A slice reads its memory only in
+cycles with no write, so one that takes every cell drains about 0.25 cells a
+cycle. Line rate therefore needs at least two channels taking beats. With
+three channels stopped, about 30% of the cells are dropped and counted.
 
 The elastic buffer absorbs 24 words of lane-to-lane skew. In search, a lane
 that holds at its marker waits for at most 24 more words, so about 31 of its
