@@ -17,12 +17,14 @@ differ by a single command, so when you add, change or remove an exception,
 change its row here in the same commit. Bench runs are named by their
 plusargs, and the own checks are those of ``make own-checks``.
 
-The page covers releases 1.0 to 1.2 and the 1.2 GHz grade of release 2.0,
-whose constraints differ from release 1.2's only in the core period and its
-uncertainty, so every bound below stands at that grade too. Release 1.1 adds two crossings, the
-interrupt (X12) and the register page bit of the held request (X13), and no
-other exception. Their commands stand in a literal block after the words
-"From release 1.1", because the release 1.0 constraints do not issue them.
+The page covers releases 1.0 to 1.2 and the 1.2 GHz grade of releases 2.0
+to 2.2, whose constraints differ from release 1.2's in the core period and
+its uncertainty, so every bound below stands at that grade too. Release 1.1
+adds two crossings, the interrupt (X12) and the register page bit of the held
+request (X13), and release 2.2 one more, the request toggle's clearing flag
+(X14). Their commands stand in a literal block after the words "From release
+1.1" or "From release 2.2", because the earlier constraints do not issue
+them.
 
 How the crossings are constrained
 ---------------------------------
@@ -269,8 +271,10 @@ is 700 ps, and no crossing has a hold check.
        hresetn}]``
      - A reset is asserted asynchronously and released through the two
        flip-flops of its synchronizer, whose first stage resolves a release
-       near a clock edge. With C1 the pins reach nothing else. The bound
-       replaces the recovery check, and no removal check applies.
+       near a clock edge. With C1 the pins reach nothing else, except that
+       from release 2.2 ``hresetn`` also reaches the control port's transfer
+       decode through the ``hclk`` side's reset status, under the same bound.
+       The bound replaces the recovery check, and no removal check applies.
      - ``test=lane_reset``, ``test=core_reset`` (design review S4),
        ``test=ahb_reset``, ``make reset-check``
    * - X12
@@ -312,6 +316,27 @@ is 700 ps, and no crossing has a hold check.
        in X9.
      - ``test=registers`` (the interrupt registers written and read back),
        ``test=ahb_reset``
+   * - X14
+     - Clearing flag of the request toggle (from release 2.2),
+       ``u_regs.request_clearing`` to ``u_regs.u_clearing_sync``, ``hclk``
+       to ``core_clk``
+     - synchronizer
+     - From release 2.2::
+
+         set_max_delay 700 -ignore_clock_latency \
+             -from [get_clocks hclk] \
+             -to [get_cells *u_regs.u_clearing_sync.sync_stage1*]
+
+         set_false_path -hold \
+             -from [get_clocks hclk] \
+             -to [get_cells *u_regs.u_clearing_sync.sync_stage1*]
+     - One ``hclk`` flip-flop. It rises an edge before the request toggle's
+       first clear and falls two edges after its last, and no access is
+       launched while it is high, so with the 700 ps bound on this path and
+       on X7 the core sees every clear before the flag falls, and every new
+       request after it.
+     - ``test=core_reset`` and ``test=ahb_reset`` (a one-cycle ``hresetn`` at
+       the end of a core reset)
 
 Shift mode (``shift``)
 ----------------------
