@@ -202,7 +202,11 @@ after its first beat, and the next beat is then the first half of a new cell.
 The four channels are independent. Cells of one queue can be spread over all
 four, and within one channel they leave in the order in which they were
 dispatched. The read side restores the order of a queue from the epoch and
-sequence number in the header.
+sequence number in the header, whose layout the specification gives (Cells).
+From release 2.2 every core reset, power-up included, advances the epoch by
+one, modulo 256, and the epoch is never cleared, so its value after power-up
+is arbitrary. A read side that lives through a core reset therefore always
+sees a new epoch after it, and restarts each queue at its cell 0.
 
 ``fillS`` gives the slice's occupancy in cells. It counts cells in staging and
 memory, not beats in the output queue, and lags the dispatcher's count by one
@@ -230,6 +234,12 @@ Every register lives in the core domain, so a transfer takes several
 takes the usual two cycles, the first with ``hreadyout`` low. A transfer that
 starts while the core is in reset gets one wait cycle with OKAY and then the
 two-cycle ERROR response.
+
+From release 2.2, a transfer whose address phase is sampled while
+``hresetn`` acts, from the first rising edge of ``hclk`` after it falls to the
+fourth after it rises, gets a zero-wait OKAY and has no effect, however short
+the pulse. The control port takes transfers again from the fifth rising edge
+after ``hresetn`` rises.
 
 A transfer that is open when the core enters reset ends in one of two ways.
 If the core had not yet performed it, the transfer gets ERROR and is never
@@ -426,6 +436,10 @@ Where requests meet
        performed. OKAY if it had, as described under Control port.
    * - ``hresetn`` while an access is open
      - The core performs the open access once, and its response is lost.
+   * - ``hresetn``, however short, at any phase against the end of a core
+       reset (from release 2.2)
+     - No access that the core performed before the core reset is performed
+       again.
    * - Clearing write to ``IRQ_STATUS`` and a new event on the same bit in one
        core cycle (from release 1.1)
      - The bit stays set.

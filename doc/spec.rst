@@ -112,10 +112,14 @@ The read side restores order per queue across the four channels, and needs
 to know when the numbering restarted. Number 0 alone does not tell it,
 because after a core reset the new cell 0 can be held in a stalled slice while
 later cells of the same queue are delivered through other slices. Every cell
-therefore also carries the 8-bit epoch. A core reset in which all eight
-lanes are seen in reset together, in any cycle, clears the epoch to 0
-(power-up). Every other core reset advances it by exactly one, modulo 256.
-The epoch takes its new value in the first cycle after the reset. A read side that sees a new epoch for a queue discards its
+therefore also carries the 8-bit epoch. From release 2.2 every core reset,
+power-up included, advances the epoch by exactly one, modulo 256. The epoch
+is never cleared, so its value after power-up is arbitrary, and a read side
+that lives through a core reset never holds the new value. The read side
+restarts at a chip power-up. In releases 1.0 to 2.1 a core reset in which all
+eight lanes are seen in reset together, in any cycle, clears the epoch to 0,
+and every other core reset advances it by one. The epoch takes its new value
+in the first cycle after the reset. A read side that sees a new epoch for a queue discards its
 expectation and any cells of the older epoch that it holds for that queue, and
 waits for number 0 of the new epoch. The slices lose their contents in a core
 reset, so no cell of an older epoch arrives after one of the new epoch. The
@@ -382,6 +386,31 @@ response. Each toggle crosses through a two-flop synchronizer.
   also sets the held response to ERROR. An access that the core performed
   before its reset keeps its OKAY response and read data.
 
+The ``hclk`` side decides the clear on its view of the core reset, which lags
+the core by about two ``hclk`` cycles, and ``hresetn`` can be one cycle long.
+From release 2.2 the control port therefore makes the clear known to the core:
+
+- The ``hclk`` side clears the request toggle only at an edge at which it is
+  in reset and sees the core in reset, and at which it did so at the edge
+  before.
+- A flag (``request_clearing``) rises at the first edge at which the ``hclk``
+  side is in reset and sees the core in reset, and falls at the second edge
+  after the last clear. It crosses to the core through a two-flop
+  synchronizer, and the ``hclk`` side launches no access while it is high.
+- The core follows the request toggle, as in reset, while it is in reset or
+  sees the flag.
+
+Every clear then reaches the core while it still follows, so a write that the
+core performed before a core reset is never performed again, whatever the
+phase of ``hresetn`` against ``core_rst_n``. In releases 1.0 to 2.1 the core
+follows the toggle only while it is in reset.
+
+From release 2.2 a transfer is taken only at an edge at which the ``hclk``
+side's reset status is high, not only its synchronous reset, which follows
+the status two edges later. No transfer is then taken while ``hresetn`` acts,
+however short the pulse. As with any asynchronous assertion, a transfer at
+the edge at which ``hresetn`` falls may be taken or not.
+
 From release 1.1, the control port also holds the interrupt registers
 ``IRQ_STATUS`` and ``IRQ_ENABLE``, whose fields are given in the Interface
 page. Address bit 6 selects them. It is carried with the register index
@@ -503,6 +532,10 @@ Crossings
      - 2
      - synchronizer
      - 700 ps
+   * - AHB request toggle's clearing flag, ``hclk`` to core (from release 2.2)
+     - 1
+     - synchronizer
+     - 700 ps
    * - AHB register index, direction, write data, read data and response
      - 70, and 71 from release 1.1 with the register page bit
      - qualified by the toggles
@@ -521,7 +554,9 @@ must be 250 ps or less, and the delay from the launching flip-flop to the first
 synchronizer flip-flop 700 ps or less. Each synchronizer's first stage must
 keep at least half a core period (470 ps) of slack, so the two stages are
 placed together. This holds for the interrupt synchronizer as well, although
-its stages run on ``hclk``.
+its stages run on ``hclk``. In each reset synchronizer ``reset_stage1`` is the
+first stage for a release, and ``reset_stage3`` for an assertion, which
+reaches it at any time through the asynchronous clear of ``reset_stage2``.
 
 A Gray pointer never jumps while the other side tracks it. The commit pointer
 moves by one word at a time. It is reloaded in one step only while the
@@ -704,10 +739,17 @@ meets 196.3 ps, so the change was not made.
 RTL freeze
 ~~~~~~~~~~
 
-The grade's RTL is release 1.2's, unchanged, because its routed and
-extracted ready paths meet 196.3 ps at sign-off with the layout alone. The
-grade's patches change constraints, the bench's throughput expectation, the
-project's own checks and the flow, never the RTL.
+Releases 2.0 and 2.1 use release 1.2's RTL, unchanged, because its routed
+and extracted ready paths meet 196.3 ps at sign-off with the layout alone.
+Their patches change constraints, the bench's throughput expectation, the
+project's own checks and the flow.
+
+Release 2.2 changes the grade's RTL in three places, each given in its
+section: the clear of the request toggle and the transfer acceptance after
+``hresetn`` (Control port), and the epoch rule (Sequence numbers and epoch).
+It adds one synchronizer crossing, the clearing flag, and keeps release
+2.1's ports, pins, pin order, outline, limits and flow, with the reset
+synchronizers' third stage held as a first stage (Crossings).
 
 Implementation rules
 ~~~~~~~~~~~~~~~~~~~~
