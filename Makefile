@@ -64,7 +64,7 @@ help:
 	@echo "make grade-cts    its clock trees and the own checks on them; make grade-place-report its timing"
 	@echo "make grade-final  its routing and finishing; make grade-eco its ECO, written as 7_eco"
 	@echo "make grade-eco-signoff  its second ECO round on the sign-off's extraction, written as 8_eco"
-	@echo "make grade-handoff, grade-checks  its views in build/handoff_2_1 and its own checks"
+	@echo "make grade-handoff, grade-checks  its views in build/handoff_2_2 and its own checks"
 	@echo "make grade-port-window, grade-hold-classes, grade-hold-gap  its port windows and hold reports"
 	@echo "make grade-picture the routed grade and one channel's port group"
 	@echo "make grade-power-groups  power of a sign-off run (GRADE_POWER_SIGNOFF) by group and by unit"
@@ -76,7 +76,7 @@ help:
 CI_STEPS := tools-check unit place grade-place-check function early grade-early \
   scan-flush-placed equiv-placed grade-scan-flush-placed grade-equiv-placed \
   reset-check port-reset port-reset-bad supply-pins-unit supply-pins-bad sequence-wrap exceptions-check \
-  eco-unit eco-function eco-early eco12-unit eco12-function eco12-early grade-bench-check grade-bench-check-bad grade-function \
+  eco-unit eco-function eco-early eco12-unit eco12-function eco12-early grade-unit grade-bench-check grade-bench-check-bad grade-function \
   grade-checks-unit
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -151,12 +151,12 @@ signoff_release = @mkdir -p build/signoff; echo "signoff: $(1), log in build/sig
   $(SIGNOFF) run $(1) -j $(SIGNOFF_THREADS_$(2)) $(SIGNOFF_FLAGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1; \
   status=$$?; grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff/$(2).log | sed "s/^/$(2): /"; exit $$status
 
-.PHONY: build-1-0 build-1-1 build-1-2 build-2-1 signoff-1-0 signoff-1-1 signoff-1-2 signoff-2-1
+.PHONY: build-1-0 build-1-1 build-1-2 build-2-2 signoff-1-0 signoff-1-1 signoff-1-2 signoff-2-2
 
 signoff:
 	$(MAKE) --no-print-directory needs
 	$(MAKE) --no-print-directory -j 3 signoff-1-0 signoff-1-1 signoff-1-2
-	$(MAKE) --no-print-directory signoff-2-1
+	$(MAKE) --no-print-directory signoff-2-2
 	@for name in pbuf pbuf_eco pbuf_eco_1_2 pbuf_1200; do tail -1 build/signoff/$$name.log; done
 
 build-1-0:
@@ -191,12 +191,12 @@ signoff-1-1: build-1-1
 signoff-1-2: build-1-2 signoff-1-1
 	$(call signoff_release,$(ECO12_CONFIG),pbuf_eco_1_2)
 
-# Release 2.1, the 1.2 GHz speed grade: synthesis and layout anew in its
+# Release 2.2, the 1.2 GHz speed grade: synthesis and layout anew in its
 # copy, its ECO, views and own checks, then its whole sign-off once the
 # others are done. The hold budget and the hold margin of every end are
 # targets of the release: a miss is printed and listed, and the sign-off
-# still runs. Release 2.0 builds from its own release commit.
-build-2-1:
+# still runs. Releases 2.0 and 2.1 build from their own release commits.
+build-2-2:
 	$(MAKE) --no-print-directory grade-bench-check
 	$(MAKE) --no-print-directory grade-final
 	$(MAKE) --no-print-directory grade-eco
@@ -209,9 +209,9 @@ build-2-1:
 	-$(MAKE) --no-print-directory grade-hold-budget
 
 SIGNOFF_THREADS_pbuf_1200 := 14
-signoff-2-1: build-2-1
+signoff-2-2: build-2-2
 	$(call signoff_release,$(GRADE_CONFIG) $(GRADE_SIGNOFF_VARS),pbuf_1200)
-	$(MAKE) --no-print-directory grade-power-groups GRADE_POWER_OUT=reports/power_groups_2_1.txt
+	$(MAKE) --no-print-directory grade-power-groups GRADE_POWER_OUT=reports/power_groups_2_2.txt
 	-$(MAKE) --no-print-directory grade-hold-margin
 
 picture: flow-picture

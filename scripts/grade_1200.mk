@@ -47,6 +47,15 @@ grade-bench-check-bad: grade-source eco12-source
 	  echo "grade-bench-check-bad: the check passed a copy without the stall run"; exit 1; \
 	else grep "bench_copy_check:" $(GRADE_DIR)/bench_check_bad.log | head -3 | sed 's/^/grade-bench-check-bad: failed as it should: /'; fi
 
+# The grade's copy of the reference model and scan script tests, and its
+# exceptions check with the check's own tests against the exceptions page
+.PHONY: grade-unit
+
+grade-unit: grade-source
+	$(GRADE_COPY) unit
+	$(GRADE_COPY) exceptions-check EXCEPTIONS_DOC=$(abspath doc/exceptions.rst)
+	cd $(GRADE_SRC) && PBUF_EXCEPTIONS_DOC=$(abspath doc/exceptions.rst) $(PYTEST) -q tests/test_exceptions.py
+
 # The grade's function on the RTL in CI: lock, design and bench
 .PHONY: grade-function
 

@@ -14,44 +14,44 @@ grade-final: grade-route
 # check, the scan flush through every chain, the floorplan and scan check,
 # pin orders against release 1.2's and the exceptions page, and the supply
 # pins against release 1.2's abstract
-GRADE_VIEWS := views_2_1
+GRADE_VIEWS := views_2_2
 GRADE_ROUTED = $(abspath $(GRADE_LAYOUT_WORK))/results/asap7/pbuf/base/8_eco
 
 .PHONY: grade-checks grade-handoff grade-handoff-update grade-handoff-check
 
 grade-checks: grade-source
 	@test -f $(GRADE_ROUTED).odb || { echo "grade-checks: no routed grade, run make grade-eco-signoff first"; exit 1; }
-	$(GRADE_COPY) own-checks CHECKS_DB=$(GRADE_ROUTED).odb CHECKS_SPEF=$(GRADE_ROUTED).spef CHECKS_DIR=$(abspath build/own_checks_2_1)
-	$(GRADE_COPY) own-checks-report CHECKS_DB=$(GRADE_ROUTED).odb CHECKS_DIR=$(abspath build/own_checks_2_1) \
-	  OWN_REPORT=$(abspath reports/own_checks_2_1.txt) OWN_CHECKOUT=$(shell git describe --always --dirty)
-	sed -i 's#$(CURDIR)/##g' reports/own_checks_2_1.txt
+	$(GRADE_COPY) own-checks CHECKS_DB=$(GRADE_ROUTED).odb CHECKS_SPEF=$(GRADE_ROUTED).spef CHECKS_DIR=$(abspath build/own_checks_2_2)
+	$(GRADE_COPY) own-checks-report CHECKS_DB=$(GRADE_ROUTED).odb CHECKS_DIR=$(abspath build/own_checks_2_2) \
+	  OWN_REPORT=$(abspath reports/own_checks_2_2.txt) OWN_CHECKOUT=$(shell git describe --always --dirty)
+	sed -i 's#$(CURDIR)/##g' reports/own_checks_2_2.txt
 	$(GRADE_COPY) gray-report GRAY_DB=$(GRADE_ROUTED).odb GRAY_SPEF_SS=$(GRADE_ROUTED).spef \
-	  GRAY_DIR=$(abspath build/gray_report_2_1) GRAY_REPORT=$(abspath $(GRADE_VIEWS)/gray_buses.rst) GRAY_ROOT=$(CURDIR)
-	$(GRADE_COPY) reset-check SIM_CHECKS_DIR=$(abspath build/sim_checks_2_1)
-	$(GRADE_COPY) scan-flush NETLIST=$(GRADE_ROUTED).v SIM_CHECKS_DIR=$(abspath build/sim_checks_2_1)
-	$(GRADE_COPY) scan-flush-bad NETLIST=$(GRADE_ROUTED).v SIM_CHECKS_DIR=$(abspath build/sim_checks_2_1)
+	  GRAY_DIR=$(abspath build/gray_report_2_2) GRAY_REPORT=$(abspath $(GRADE_VIEWS)/gray_buses.rst) GRAY_ROOT=$(CURDIR)
+	$(GRADE_COPY) reset-check SIM_CHECKS_DIR=$(abspath build/sim_checks_2_2)
+	$(GRADE_COPY) scan-flush NETLIST=$(GRADE_ROUTED).v SIM_CHECKS_DIR=$(abspath build/sim_checks_2_2)
+	$(GRADE_COPY) scan-flush-bad NETLIST=$(GRADE_ROUTED).v SIM_CHECKS_DIR=$(abspath build/sim_checks_2_2)
 	python3 $(GRADE_SRC)/scripts/check_floorplan.py --def $(GRADE_ROUTED).def --config $(GRADE_SRC)/flow/config.mk
 	$(GRADE_COPY) views-check PINS_DEF=$(GRADE_ROUTED).def PINS_DIR=$(abspath views_1_2/pins) EXCEPTIONS_DOC=$(abspath doc/exceptions.rst)
-	$(MAKE) --no-print-directory supply-pins SUPPLY_LEF=build/handoff_2_1/pbuf.lef
+	$(MAKE) --no-print-directory supply-pins SUPPLY_LEF=build/handoff_2_2/pbuf.lef
 
-# Hand-off views of the routed grade, against views_2_1/MANIFEST.sha256
+# Hand-off views of the routed grade, against views_2_2/MANIFEST.sha256
 grade-handoff: grade-source
-	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(GRADE_ROUTED).odb HANDOFF_DIR=build/handoff_2_1 \
+	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(GRADE_ROUTED).odb HANDOFF_DIR=build/handoff_2_2 \
 	  HANDOFF_SDC_DIR=$(abspath $(GRADE_SRC)/constraints) HANDOFF_MANIFEST=$(GRADE_VIEWS)/MANIFEST.sha256 \
 	  HANDOFF_SDC_SOURCE='constraints/$$$$mode.sdc with eco/2_constraints.patch and grade_1200/2_constraints.patch' \
 	  HANDOFF_SDC_PATHS="constraints eco/2_constraints.patch grade_1200/2_constraints.patch"
 
 grade-handoff-update:
-	$(MAKE) --no-print-directory handoff-update HANDOFF_DIR=build/handoff_2_1 HANDOFF_VIEWS=$(GRADE_VIEWS)
-	python3 scripts/pin_order.py write build/handoff_2_1/pbuf.def $(GRADE_VIEWS)/pins
+	$(MAKE) --no-print-directory handoff-update HANDOFF_DIR=build/handoff_2_2 HANDOFF_VIEWS=$(GRADE_VIEWS)
+	python3 scripts/pin_order.py write build/handoff_2_2/pbuf.def $(GRADE_VIEWS)/pins
 	diff -r views_1_2/pins $(GRADE_VIEWS)/pins && echo "grade-handoff-update: pin orders equal release 1.2's"
 
 grade-handoff-check:
-	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff_2_1 HANDOFF_MANIFEST=$(GRADE_VIEWS)/MANIFEST.sha256
+	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=build/handoff_2_2 HANDOFF_MANIFEST=$(GRADE_VIEWS)/MANIFEST.sha256
 
 # Pictures of the routed grade: the die, and one channel's port group with its
 # ready fan-out to the select cells, delay cells and clock leaves marked
-# (pbuf_2_1_routed.png, pbuf_2_1_port_group.png)
+# (pbuf_2_2_routed.png, pbuf_2_2_port_group.png)
 GRADE_PICTURE_DEF ?= build/grade_1200/flow/results/asap7/pbuf/base/8_eco.def
 GRADE_PICTURE_DIR ?= build/grade_1200/pictures
 GRADE_PICTURE_CHANNEL ?= 3
@@ -82,7 +82,7 @@ grade-power-groups:
 	@mkdir -p $(dir $(GRADE_POWER_OUT))
 	set -o pipefail; python3 scripts/power_groups.py $(GRADE_POWER_SIGNOFF) --config signoff/pbuf_1200.toml | tee $(GRADE_POWER_OUT)
 
-# Hold buffers of the routed grade against release 2.1's budget: 4,100 at
+# Hold buffers of the routed grade against the grade's budget: 4,100 at
 # most, with scan shift not the largest class
 GRADE_BUDGET_DB ?= 8_eco.odb
 
@@ -93,7 +93,7 @@ grade-hold-budget:
 	python3 scripts/hold_budget.py $(GRADE_DIR)/hold_classes_$(basename $(GRADE_BUDGET_DB)).txt
 
 # Hold slack of every end in both modes at every corner of a sign-off run,
-# against release 2.1's margin of 5 ps
+# against the grade's margin of 5 ps
 GRADE_MARGIN_SIGNOFF ?= build/signoff/pbuf_1200
 
 .PHONY: grade-hold-margin

@@ -7,7 +7,7 @@ grade = "build/grade_1200"
 layout = "$grade/flow/results/asap7/pbuf/base"
 stage = "8_eco"
 
-# Release 2.1, the 1.2 GHz speed grade: the release 1.2 sources with the
+# Release 2.2, the 1.2 GHz speed grade: the release 1.2 sources with the
 # grade's patches, built anew from synthesis, after its second ECO round
 [files]
 synth = "$grade/synth/pbuf.v"
@@ -76,8 +76,8 @@ output_ns = [0.0, 1.0]
 # and the register page from release 1.1
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane[*].u_rx.wptr_gray", "u_lane[*].u_core.rptr_gray", "u_lane[*].u_rx.overflow_toggle", "u_regs.request_toggle", "u_regs.ack_toggle", "u_regs.irq_pending"]
-reason = "Gray write and commit pointers of the lane buffers, the overflow toggles, the AHB request and acknowledge toggles and the interrupt level, each into a two-flop synchronizer"
+from = ["u_lane[*].u_rx.wptr_gray", "u_lane[*].u_core.rptr_gray", "u_lane[*].u_rx.overflow_toggle", "u_regs.request_toggle", "u_regs.ack_toggle", "u_regs.irq_pending", "u_regs.request_clearing"]
+reason = "Gray write and commit pointers of the lane buffers, the overflow toggles, the AHB request and acknowledge toggles, the interrupt level and, from release 2.2, the request toggle's clearing flag, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -128,17 +128,17 @@ keep = ["ports", "pins", "pin_order", "outline"]
 
 # Committed views, against the ones the closing run builds
 [[rebuilt]]
-committed = "views_2_1/*.sdc"
-built = "build/handoff_2_1/*.sdc"
+committed = "views_2_2/*.sdc"
+built = "build/handoff_2_2/*.sdc"
 
 [[rebuilt]]
-committed = "views_2_1/pbuf.lef"
-built = "build/handoff_2_1/pbuf.lef"
+committed = "views_2_2/pbuf.lef"
+built = "build/handoff_2_2/pbuf.lef"
 
 [[rebuilt]]
-committed = "views_2_1/pbuf_*.lib"
-built = "build/handoff_2_1/pbuf_*.lib"
+committed = "views_2_2/pbuf_*.lib"
+built = "build/handoff_2_2/pbuf_*.lib"
 
 [[rebuilt]]
-committed = "views_2_1/MANIFEST.sha256"
-built = "build/handoff_2_1/MANIFEST.sha256"
+committed = "views_2_2/MANIFEST.sha256"
+built = "build/handoff_2_2/MANIFEST.sha256"

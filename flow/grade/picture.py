@@ -253,7 +253,7 @@ with tempfile.TemporaryDirectory() as scratch:
                f"signal and clock wires, from {os.path.basename(args.layout)}")
     whole.commands += ["-background", "white", "-gravity", "south", "-splice", "0x30", "-gravity", "northwest"]
     whole.text(12, die_pixels_y + 6, caption)
-    whole_picture = os.path.join(args.out_dir, "pbuf_2_1_routed.png")
+    whole_picture = os.path.join(args.out_dir, "pbuf_2_2_routed.png")
     finish(["convert", die_plain], 25, whole.commands, whole_picture)
     print(f"Wrote {whole_picture}, the die of {microns(die.dx()):.2f} x {microns(die.dy()):.2f} um "
           f"at {die_resolution:.3f} um a pixel with its signal and clock wires and the frame of the close-up")
@@ -320,7 +320,7 @@ with tempfile.TemporaryDirectory() as scratch:
              f"from {os.path.basename(args.layout)}"]
     for index, words in enumerate(notes):
         legend += ["-annotate", f"+{legend_x}+{48 + (len(entries) + index) * 26 + 8}", words]
-    group_picture = os.path.join(args.out_dir, "pbuf_2_1_port_group.png")
+    group_picture = os.path.join(args.out_dir, "pbuf_2_2_port_group.png")
     finish(["convert", close_plain], 55, close.commands + legend, group_picture)
     print(f"Wrote {group_picture}, {width:.1f} x {height:.1f} um from "
           f"({microns(frame[0]):.1f}, {microns(frame[1]):.1f}) at {resolution * 1000:.1f} nm a pixel")
