@@ -27,9 +27,10 @@ $(GRADE_DIR)/design.json: $(GRADE_DIR)/source.sha256
 
 # The sign-off's lock compares only committed files, so the bench that the
 # grade's sign-off runs is checked here: the copy's bench must be the locked
-# bench with the locked patches and the grade's bench patch alone, its data
-# the locked files, and its runs those of release 1.2
-GRADE_BENCH_PATCHES := eco/3_bench.patch eco/1_2/3_bench.patch grade_1200/3_bench.patch
+# bench with the locked patches and the grade's two bench patches alone (the
+# locked one and release 2.2's cases), its data the locked files, and its
+# runs those of release 1.2
+GRADE_BENCH_PATCHES := eco/3_bench.patch eco/1_2/3_bench.patch grade_1200/3_bench.patch grade_1200/4_bench.patch
 GRADE_BENCH_CHECK = python3 scripts/bench_copy_check.py --bench tb/pbuf_tb.sv $(addprefix --patch ,$(GRADE_BENCH_PATCHES)) \
   --data tests/cases/descrambler_kat.hex --data tests/cases/skew_lanes.hex --data tests/cases/skew_cells.hex \
   --runs-of $(ECO12_DIR)/design.json --period core_clk=0.833333
