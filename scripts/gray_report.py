@@ -204,6 +204,9 @@ def main():
     lines += [heading, "-" * len(heading), ""]
     lines += paragraph("Each row covers the first-stage flip-flops of one synchronizer. The second "
                        "stage of a reset synchronizer counts as a first stage.")
+    if any(name.endswith(".reset_stage3") for name in first["synchronizers"]):
+        lines += paragraph("The third stage of a reset synchronizer counts as one too, because it "
+                           "samples the reset status, which falls with the reset pin at any time.")
     lines += table(sync_header, sync_rows)
     lines.append("")
     heading = "Worst figures"
