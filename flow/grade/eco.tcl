@@ -77,6 +77,22 @@ proc setup_slack_to { pin } {
   expr { [get_property [lindex $paths 0] slack] + [offset setup $pin] }
 }
 
+# Worst setup of the ends behind the driver of a net, so that the load of a
+# new cell on a shared ready net counts for every end that the net feeds
+proc setup_slack_driven { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return 1e9
+  }
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -corner slow -through [sta::db_to_sta_pin $driver] \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [expr { [get_property $path slack] + [offset setup [get_full_name [get_property $path endpoint]]] }]
+    set worst [expr { min($worst, $slack) }]
+  }
+  return $worst
+}
+
 proc path_pins { path } {
   lmap point [get_property $path points] { get_full_name [get_property $point pin] }
 }
@@ -278,6 +294,72 @@ if { [env_var_exists_and_non_empty PBUF_ECO_SIGNOFF_TIMING] } {
     }
   }
   puts "Window ECO: $offsets slacks of [dict size $ends] ends moved to the sign-off's"
+
+  # Take out the delay cells on the longest path of each end that the
+  # sign-off reads under the setup slack of PBUF_SIGNOFF_ECO_SETUP_MISS. The
+  # first round placed them on the flow's wires, where they cost less setup
+  # than once routed. A cell whose end would then keep less hold than that
+  # same slack at either corner goes back in.
+  set setup_miss $::env(PBUF_SIGNOFF_ECO_SETUP_MISS)
+  set taken_out 0
+  dict for {key value} $signoff_slack {
+    lassign $key kind name
+    if { $kind != "setup" || $value >= $setup_miss } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 0 } {
+      continue
+    }
+    set name [get_full_name $pin]
+    foreach kind {setup slow fast} {
+      set key [list $kind $name]
+      if { [dict exists $signoff_slack $key] && ![dict exists $::slack_offset $key] } {
+        set own [expr { $kind == "setup" ? [setup_slack_to $name] : [hold_slack $name $kind] }]
+        dict set ::slack_offset $key [expr { [dict get $signoff_slack $key] - $own }]
+      }
+    }
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
+    foreach point_pin [path_pins $path] {
+      if { ![regexp {^(window_[^/]+)/Y$} $point_pin -> cell_name] } {
+        continue
+      }
+      set cell [$block findInst $cell_name]
+      if { $cell == "NULL" } {
+        continue
+      }
+      set master [[$cell getMaster] getName]
+      set box [$cell getBBox]
+      set input_net [[$cell findITerm A] getNet]
+      set output_net [[$cell findITerm Y] getNet]
+      set loads {}
+      foreach load [$output_net getITerms] {
+        if { [$load isInputSignal] } {
+          lappend loads $load
+          $load disconnect
+          $load connect $input_net
+        }
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output_net
+      set hold [expr { min([hold_slack $name fast], [hold_slack $name slow]) }]
+      if { $hold < $setup_miss } {
+        insert_buffer -load_pins [lmap load $loads { sta::db_to_sta_pin $load }] -buffer_cell $master \
+          -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+          -buffer_name "kept_$taken_out" -net_name "kept_${taken_out}_net"
+        dict set touched [$input_net getName] 1
+        dict set touched [[[lindex $loads 0] getNet] getName] 1
+        puts [format "Setup ECO: %s kept on the path to %s, whose hold would fall to %.1f ps" $cell_name $name $hold]
+        break
+      }
+      dict set touched [$input_net getName] 1
+      dict set ends $name 1
+      incr taken_out
+      puts [format "Setup ECO: %s taken out of the path to %s, sign-off setup %.1f ps, hold then %.1f ps" \
+        $cell_name $name $value $hold]
+    }
+  }
+  puts "Setup ECO: $taken_out delay cells taken out"
 }
 puts "Window ECO: [dict size $ends] hold ends under target"
 foreach corner {fast slow} {
@@ -307,6 +389,7 @@ proc hold_margin { endpoint } {
 set inserted 0
 set missed {}
 foreach endpoint [dict keys $ends] {
+  set cell_failed 0
   for { set step 0 } { $step < 6 } { incr step } {
     lassign [hold_margin $endpoint] worst_margin worst_corner
     if { $worst_corner == "" } {
@@ -336,7 +419,7 @@ foreach endpoint [dict keys $ends] {
     set gate_output [lindex [lmap term [$gate getITerms] { expr { [$term isOutputSignal] ? $term : [continue] } }] 0]
     set swapped 0
     set gate_before [setup_slack_to $endpoint]
-    if { -$worst_margin <= $swap_limit && $gate_output != "" && [$gate_output getNet] != "NULL"
+    if { (-$worst_margin <= $swap_limit || $cell_failed) && $gate_output != "" && [$gate_output getNet] != "NULL"
          && [llength [[$gate_output getNet] getITerms]] == 2 } {
       foreach { faster slower } {_SL _L _L _R} {
         set master [[$gate getMaster] getName]
@@ -366,6 +449,10 @@ foreach endpoint [dict keys $ends] {
     if { $swapped > 0 } {
       continue
     }
+    if { $cell_failed } {
+      lappend missed $cell_missed
+      break
+    }
     insert_buffer -load_pins $sta_pin -buffer_cell [lindex $delay_cells 0] \
       -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
       -buffer_name "window_$inserted" -net_name "window_${inserted}_net"
@@ -374,7 +461,7 @@ foreach endpoint [dict keys $ends] {
       error "ECO: no delay cell drives $pin after the insertion"
     }
     set buffer [$buffer getInst]
-    set after [setup_slack_through $pin $endpoint]
+    set after [expr { min([setup_slack_through $pin $endpoint], [setup_slack_driven [[$buffer findITerm A] getNet]]) }]
     set short [expr { min([hold_slack $endpoint fast], [hold_slack $endpoint slow]) }]
     if { $after < $setup_floor && $after >= $rescue_floor && $short_before < 0 && $short > $short_before } {
       # Keep the cell where the end would otherwise miss hold outright,
@@ -394,9 +481,12 @@ foreach endpoint [dict keys $ends] {
       $iterm connect $input_net
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $output_net
-      lappend missed [format "%s: hold %.1f ps short at %s, setup through %s would fall from %.1f to %.1f ps" \
+
+      # Try the gate's flavour instead, a smaller step, before the end is missed
+      set cell_failed 1
+      set cell_missed [format "%s: hold %.1f ps short at %s, setup through %s would fall from %.1f to %.1f ps" \
         $endpoint [expr { -$worst_margin }] $worst_corner $pin $before $after]
-      break
+      continue
     }
     set kind [lindex $delay_cells 0]
     foreach slower [lrange $delay_cells 1 end] {
@@ -404,7 +494,7 @@ foreach endpoint [dict keys $ends] {
         break
       }
       replace_cell [$buffer getName] $slower
-      set slowed [setup_slack_through $pin $endpoint]
+      set slowed [expr { min([setup_slack_through $pin $endpoint], [setup_slack_driven [[$buffer findITerm A] getNet]]) }]
       if { $slowed < $setup_floor } {
         replace_cell [$buffer getName] $kind
         break
