@@ -92,6 +92,12 @@ to = ["u_lane[*].u_rst.reset_stage3", "u_core_rst.reset_stage3", "u_hrst.reset_s
 reason = "a reset's status asserts asynchronously through the reset synchronizer's clear, and is taken by two more flops in its own domain and by a two-flop synchronizer in each domain that watches it"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.state", "u_regs.hreadyout", "u_regs.hresp"]
+reason = "from release 2.2 the hclk side's reset status, which hresetn clears asynchronously through u_hrst.reset_stage2, qualifies the start of a transfer (specification, Control port); at the edge at which hresetn falls a transfer may be taken or not, as at any asynchronous assertion, while the address registers load on the unqualified address phase, so a transfer that is taken is launched whole and performed once"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_rst.reset_stage2", "u_lane[*].u_rst.reset_stage2"]
 reason = "reset status of the core and of each lane, into the synchronizers of the domains that watch it"
