@@ -408,6 +408,74 @@ What changes:
   in use. ``views_2_0/MANIFEST.sha256`` holds
   their checksums, ``views_2_0/gray_buses.rst`` the per-bus Gray report.
 
+Release 2.2: the grade with three faults mended
+-----------------------------------------------
+
+Release 2.2 replaces release 2.1's grade. Its outline, macros, signal pins,
+pin orders (``views_2_2/pins`` equal ``views_1_2/pins``), the 58 supply-pin
+shapes on M9, the scan ports and the number, clock domain and rule of the
+chains are those of releases 1.2 to 2.1, so it drops into their place.
+``views_2_2/`` holds its views, and releases 2.0 and 2.1 stay buildable
+from their release commits with ``views_2_0/`` and ``views_2_1/`` as
+released.
+
+What changes for a top and its software:
+
+- The control port (specification, Control port). A one-cycle ``hresetn``
+  near the end of a core reset no longer repeats the last write before the
+  reset, and after any ``hresetn`` pulse the port takes transfers only from
+  the fifth rising edge of ``hclk``, with a zero-wait OKAY and no effect
+  before it. An access that starts just after a core reset can get ERROR
+  for a few ``hclk`` cycles more than before, while the port makes sure no
+  clear of its request toggle is still on its way to the core.
+- The epoch (specification, Sequence numbers and epoch). Every core reset,
+  power-up included, advances the epoch, and nothing clears it, so a read
+  side must take the first epoch it sees after a chip power-up as it comes,
+  and must not expect 0.
+- One more crossing inside the block, the request toggle's clearing flag
+  from ``hclk`` to ``core_clk``, constrained like the other toggles.
+- Timing models: ``views_2_2/pbuf_slow.lib`` and ``pbuf_fast.lib``.
+  Setup is +2.91 ps at func SS on the ready inputs and hold +0.49 ps at func
+  FF. 100 port registers of channel 3 keep under 5 ps of hold at FF, so a top
+  that adds skew at ``ch3_ready`` should time those paths flat.
+- Power: 109.866 mW at the workload (109.876 mW in release 2.1), and a
+  static drop of 1.62% on VDD and 1.80% on VSS, on the same grid and bumps.
+  ``reports/power_groups_2_2.txt`` splits it by group and by unit.
+- The netlist, the DEF and the GDS are new, with 46,604 placed cells.
+  ``views_2_2/MANIFEST.sha256`` holds their checksums and
+  ``views_2_2/gray_buses.rst`` the Gray report, which now has a row for the
+  third stage of each reset synchronizer.
+- The order of the flops inside each chain, the length of the ``hclk``
+  chain (two flops more) and the lengths of the ``core_clk`` chains (one
+  flop more in all). A pattern set must be regenerated from ``views_2_2``'s
+  netlist.
+
+The chains of release 2.2, read from its routed database by ``make
+grade-chain-table``:
+
+===== =============== ================ ======== ===== ============ ====================
+Chain Scan input      Scan output      Domain   Flops Clock leaves Hops within one leaf
+===== =============== ================ ======== ===== ============ ====================
+0     ``scan_in[0]``  ``scan_out[0]``  rx_clk_0 163   7            156 of 162
+1     ``scan_in[1]``  ``scan_out[1]``  rx_clk_1 163   10           153 of 162
+2     ``scan_in[2]``  ``scan_out[2]``  rx_clk_2 163   11           152 of 162
+3     ``scan_in[3]``  ``scan_out[3]``  rx_clk_3 163   6            157 of 162
+4     ``scan_in[4]``  ``scan_out[4]``  rx_clk_4 163   11           152 of 162
+5     ``scan_in[5]``  ``scan_out[5]``  rx_clk_5 163   10           153 of 162
+6     ``scan_in[6]``  ``scan_out[6]``  rx_clk_6 163   5            158 of 162
+7     ``scan_in[7]``  ``scan_out[7]``  rx_clk_7 163   6            157 of 162
+8     ``scan_in[8]``  ``scan_out[8]``  hclk     91    6            85 of 90
+9     ``scan_in[9]``  ``scan_out[9]``  core_clk 1348  95           1253 of 1347
+10    ``scan_in[10]`` ``scan_out[10]`` core_clk 1347  121          1226 of 1346
+11    ``scan_in[11]`` ``scan_out[11]`` core_clk 1348  100          1248 of 1347
+12    ``scan_in[12]`` ``scan_out[12]`` core_clk 1348  58           1290 of 1347
+13    ``scan_in[13]`` ``scan_out[13]`` core_clk 1347  91           1256 of 1346
+14    ``scan_in[14]`` ``scan_out[14]`` core_clk 1348  75           1273 of 1347
+15    ``scan_in[15]`` ``scan_out[15]`` core_clk 1347  63           1284 of 1346
+16    ``scan_in[16]`` ``scan_out[16]`` core_clk 1348  86           1262 of 1347
+===== =============== ================ ======== ===== ============ ====================
+
+
 Release 2.1: the grade laid out again
 -------------------------------------
 

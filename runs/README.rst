@@ -146,6 +146,17 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
 039   release 2.1 at 32fab43   release sign-off +0.45     0         +0.7   0        0     46,635       7,720
       (release), SIGNOFF
       PASS with --release
+040   release 2.2: three       sign-off timing  +2.91     0         +0.49  0        0     46,604       7,703
+      faults mended in the
+      RTL, the grade laid out
+      anew; lone register
+      rehung after the tree;
+      second ECO round takes
+      cells off setup misses
+041   closing run of 2.2 from  whole sign-off   +2.91     0         +0.49  0        0     46,604       7,703
+      a clean checkout of      of the grade
+      42aa985 after 1.0 to
+      1.2, SIGNOFF PASS
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are
@@ -186,4 +197,7 @@ release 2.1's first layout (``8_eco``), timed by the sign-off's ``parasitics`` a
 ``slack`` checks, with the cells and area counted as the sign-off counts
 them. Row 034 gives the grade's figures of its failed sign-off, which are
 run 033's layout, and row 035 the grade's whole sign-off after the fixes.
-``runs/signoff.csv`` is still run 028's record.
+``runs/signoff.csv`` is still run 028's record. Rows 040 and 041 are
+release 2.2's layout, read by the sign-off's ``parasitics`` and ``slack``
+checks and then signed off whole, and ``runs/signoff.csv`` now holds run 041's
+record of the grade beside run 038's of releases 1.0 to 1.2.

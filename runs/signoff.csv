@@ -14,19 +14,19 @@ pbuf,synth_cells,35719
 pbuf,timed_endpoints,54420
 pbuf,wire_length_um,448226
 pbuf_1200,bench_core_cycles_per_cell,3.07
-pbuf_1200,cell_area_um2,7720.08
+pbuf_1200,cell_area_um2,7702.61
 pbuf_1200,core_area_um2,36200
 pbuf_1200,die_area_um2,37896.4
-pbuf_1200,excepted_endpoints,708
-pbuf_1200,exceptions,33
-pbuf_1200,hold_slack_ns,0.000703
+pbuf_1200,excepted_endpoints,718
+pbuf_1200,exceptions,35
+pbuf_1200,hold_slack_ns,0.000488
 pbuf_1200,max_delays_ns,0.7
 pbuf_1200,period_ns,0.833333
-pbuf_1200,power_mw,109.876
-pbuf_1200,setup_slack_ns,0.00045
-pbuf_1200,synth_cells,35796
-pbuf_1200,timed_endpoints,54530
-pbuf_1200,wire_length_um,436063
+pbuf_1200,power_mw,109.866
+pbuf_1200,setup_slack_ns,0.002913
+pbuf_1200,synth_cells,35914
+pbuf_1200,timed_endpoints,54542
+pbuf_1200,wire_length_um,440170
 pbuf_eco,bench_core_cycles_per_cell,2.72
 pbuf_eco,cell_area_um2,7874.79
 pbuf_eco,core_area_um2,36200

@@ -7,8 +7,10 @@ cell, stamps the cell with a per-queue sequence number and epoch, and buffers
 it in one of four slice memories that drain over 256-bit valid/ready ports to
 HBM pseudo-channel controllers. It is one flat level, `pbuf`, in ASAP7 at
 1.0625 GHz, with 13 SRAM macros, signed off in two modes, `func` and `shift`.
-Release 2.1 is a 1.2 GHz speed grade of the same block, with a layout of its
-own and the same pins.
+Releases 2.0 to 2.2 are a 1.2 GHz speed grade of the same block, with a
+layout of their own and the same pins. Release 2.2 also mends three faults
+of function at the control port and in the epoch, which the releases before
+it keep.
 
 <img src="doc/images/pbuf_routed.png" alt="Routed layout of pbuf" width="260">
 
@@ -18,37 +20,38 @@ strip at the east.*
 
 ## Status
 
-Releases 1.0, 1.1, 1.2, 2.0 and 2.1 are **signed off**. Release 1.0 is the
-layout that `make signoff` builds from the RTL. Release 1.1 adds the
+Releases 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2 are **signed off**. Release 1.0 is
+the layout that `make signoff` builds from the RTL. Release 1.1 adds the
 interrupt output `irq` and 74 spare-cell groups as an ECO on that layout
 (`signoff/pbuf_eco.toml`), and release 1.2 changes the loss-of-lock count in
 metal alone, on two of those spares (`signoff/pbuf_eco_1_2.toml`). Release
 2.0 is the 1.2 GHz grade (`signoff/pbuf_1200.toml`): release 1.2's RTL laid
 out anew at 833.333 ps, a drop-in for 1.2 with the same outline, pins, pin
-order and supply pins, released at commit `ce6eedb` (runs 028 and 029),
-which still builds it. Release 2.1 lays the same grade out again, with its
-scan chains reordered by clock leaf, a second ECO round on the sign-off's
-timing and a power step in that round, and the main line builds it in place
-of 2.0.
+order and supply pins, released at commit `ce6eedb` (runs 028 and 029).
+Release 2.1 lays the same grade out again, released at `32fab43` (runs 038
+and 039). Release 2.2 mends three faults of function in the grade's RTL and
+lays it out anew, and the main line builds it in place of 2.1; releases 2.0
+and 2.1 build from their release commits. Releases 1.0 to 1.2 keep the
+faults that release 2.2 mends (Release 2.2, below).
 
-The last closing run, `make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout of `b21d1ee` (run 038), rebuilt every release, 2.1's views byte for
-byte, and gave **SIGNOFF PASS** for 1.0, 1.1, 1.2 and 2.1 (29, 30, 31 and 30
-checks passed); `runs/signoff.csv` holds its record, and the pending list
-`signoff/pending` is empty. Release 2.1 meets its setup, hold-buffer, cell
-area and power targets; its own target of 5 ps of hold on every end is
-missed at 9 port registers after three attempts, and stays listed below
-with the other open items. The release sign-offs passed at
+The closing run of release 2.2, in a clean checkout of `42aa985` (run 041),
+built releases 1.0 to 1.2 and then release 2.2 from synthesis, with its views
+byte for byte those committed, and gave **SIGNOFF PASS** for release 2.2
+with every check (30 checks passed); `runs/signoff.csv` holds its record, and the
+pending list `signoff/pending` is empty. Releases 1.0 to 1.2, whose files
+did not change, keep the SIGNOFF PASS of run 038 (29, 30 and 31 checks).
+Release 2.2 meets its setup, hold-buffer, cell area and power targets; its
+own target of 5 ps of hold on every end is missed at 100 port registers,
+and stays listed with the other open items. The release sign-offs passed at
 the release commits (1.0 at `7d5e694`, run 015; 1.1 at `c9e6ccb`, run 017;
 1.2 at `19da34c`, run 021; 2.0 at `ce6eedb`, run 029; 2.1 at `32fab43`,
-run 039). A release is named by
-its commit: `git checkout COMMIT` in a clone, then `make signoff`, builds
-and signs it off (with the releases before it from 1.1 on). The project's
-own checks passed on every layout (195 items on 1.0, 198 on 1.1, 1.2, 2.0
-and 2.1), with the scan flush of all 17 chains, the four-state reset check,
-the pin orders and the exceptions page of each release. The figures below
-are release 1.0's; those of 1.1, 1.2, 2.0 and 2.1 stand beside them under
-their releases.
+run 039). A release is named by its commit: `git checkout COMMIT`
+in a clone, then `make signoff`, builds and signs it off (with the releases
+before it from 1.1 on). The project's own checks passed on every layout (195
+items on 1.0, 198 on 1.1, 1.2, 2.0 and 2.1, 209 on 2.2), with the scan flush
+of all 17 chains, the four-state reset check, the pin orders and the
+exceptions page of each release. The figures below are release 1.0's; those
+of the later releases stand beside them under their releases.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -246,6 +249,96 @@ Open in release 1.2, besides what stays open from 1.0 and 1.1:
 - The 1.2 database is read back from its DEF, so its abstract lists the
   supply pins first; its pins and obstructions are those of 1.1.
 
+## Release 2.2: the grade with three faults mended
+
+<img src="doc/images/pbuf_2_2_routed.png" alt="Routed layout of release 2.2" width="400">
+<img src="doc/images/pbuf_2_2_port_group.png" alt="Channel 3 port group of release 2.2" height="600">
+
+*Left: release 2.2's routed die, the layout of runs 040 and 041, with the
+frame of the close-up. Right: channel 3's port group, coloured as in release
+2.1's picture below.*
+
+Release 2.2 is the 1.2 GHz grade with three faults of function mended in
+the RTL (`grade_1200/1_rtl.patch`), each seen at the ports on legal input,
+and the reset synchronizers' third stage held as a first stage:
+
+- A write that completed before a core reset could be performed again
+  after it, when a one-cycle `hresetn` fell within about two `hclk` cycles
+  of the core's release, because the `hclk` side cleared the request toggle
+  on its lagging view of the core reset. The `hclk` side now flags the
+  cycles in which it may clear the toggle, the core follows the toggle
+  while it sees the flag, and no access is launched meanwhile.
+- A transfer at the first `hclk` edge after an `hresetn` pulse that one edge
+  saw was taken and then cut with a false OKAY (a read answered 0, a write
+  lost), because the transfer decode looked at the synchronous reset, two
+  edges behind the reset status. It now takes the status.
+- A core reset in which every lane was seen in reset cleared the epoch to 0,
+  which a read side that lived through the reset could still hold. Every
+  core reset now advances the epoch, and nothing clears it, so its value
+  after power-up is arbitrary (specification, Sequence numbers and epoch).
+- Every path out of each reset synchronizer's `reset_stage3`, which samples
+  the reset status as it falls, is held and measured to half the core
+  period, with a row for each of the ten synchronizers in the own checks and
+  the Gray report (`views_2_2/gray_buses.rst`).
+
+The grade bench has a case for each fault inside its twelve runs
+(`grade_1200/4_bench.patch`); each fails on release 2.1's RTL and passes on
+release 2.2's. The specification, the interface page, the reference model
+and the order model (`grade_1200/4_model.patch`) state the rules that the
+RTL has. The ports, pins, pin order, outline, supply pins and limits are
+those of releases 1.2 to 2.1, so release 2.2 drops into their place. The
+layout is a new run of the grade's flow, in which two steps changed (run
+040): a register that the tree builder leaves alone behind a chain of
+single-load buffers is hung on a neighbouring leaf, and the second ECO
+round takes delay cells out of ends that miss setup and holds new ones to
+4 ps of setup, since routed they cost up to 3.5 ps more than the round
+foresaw. `make build-2-2` builds release 2.2 from synthesis to the views
+and own checks, and `make signoff` signs it off after releases 1.0 to 1.2;
+release 2.1 stays buildable from its release commit `32fab43`, and
+`views_2_1/` stays as released.
+
+| Target | Release 2.1 (run 038) | Release 2.2 (run 041) | Run |
+| --- | --- | --- | --- |
+| Function, crossings (sign-off) | pass | pass, with the three cases | 041, sign-off |
+| Setup, every mode and corner | +0.45 ps | +2.91 ps (func SS) | 041, sign-off |
+| Hold at sign-off, every end | +0.70 ps; 9 ends under 5 ps | +0.49 ps; 100 ends under 5 ps, all channel 3 port registers at func FF (own target **missed**) | 041, `make grade-hold-margin` |
+| Hold buffers; of them scan shift | 4,003; 1,058 | 3,686; 916 (functional 1,662 largest) | 041, `make grade-hold-budget` |
+| Cell area, goal 7,750 um2 | 7,720.1 um2 | 7,702.6 um2 | 041, sign-off goal |
+| Power at the workload, goal 109.894 mW | 109.876 mW | 109.866 mW | 041, sign-off goal, `reports/power_groups_2_2.txt` |
+| `core_clk` insertion, skew | 325.0 ps, 61.0 ps | 324.3 ps, 61.2 ps | 041, own checks |
+| Lane clocks; Gray delay, spread | 153.9 / 37.8 ps; 584.1 / 174.4 ps | 147.7 / 32.5 ps; 578.1 / 140.2 ps | 041, own checks, `views_2_2/gray_buses.rst` |
+| First-stage slack, 416.7 ps or more | 557.5 ps (reset stage 3 not measured) | 500.1 ps; reset stage 3 636.4 ps at worst | 041, own checks |
+| Placed cells, utilization | 46,635, 58.8% | 46,604, 58.7% | 041, sign-off |
+| SLVT share | 2.8% | 3.7% | 041, own checks |
+| Static IR drop | 1.61% VDD, 1.80% VSS | 1.62% VDD, 1.80% VSS | 041, sign-off |
+| Throughput, 3.07 core cycles per cell at most | 3.0717 | 3.07 (no pipeline change, no flight register) | 041, bench |
+| Lines, branches; mutants, control mutants | 100%, 97.9%; 90%, 90% (run 028, the same RTL and bench) | 100%, 98.2%; 90%, 85% | 041, sign-off |
+| Every other limit and own check | pass: own checks 198, sign-off 30 | pass: own checks 209 of 209 | 041 |
+
+Open in release 2.2, each written down in its run record:
+
+- The own target of 5 ps of hold on every end is missed on 100 port
+  registers of channel 3 at func FF (0.5 to 5.0 ps), against 9 in release
+  2.1. The second round's delay cells are now held to 4 ps of setup, and
+  one cell gains about 7 ps at FF for some 16 ps at SS, so the ends whose
+  windows would allow 5 ps get no cell (run 040).
+- The 4 ps floor was set from cells whose setup was checked through their
+  own pin only; how much the new check of every end behind the driver
+  closes that gap was not measured apart (run 040).
+- Mutant 111 of release 2.2's draw survives: the flush end of lane 5 is
+  not loaded at an overflow. No run of the bench overflows that lane while
+  it holds, and no case was added for it in this release.
+- Four-state simulations show the epoch unknown, since nothing resets it.
+  The reset check reads every register and passes.
+- The lane's write side takes words on its synchronous reset, so it still
+  writes the word at the edge after `rx_rst_n` falls. The core's reload
+  discards it and no such word is delivered, so the RTL was not changed
+  there (run 040, specification, Resets).
+- From releases 1.0 to 2.1, unchanged: typical-only memory views, one
+  extraction model, DRC on sampled windows, the sequence wrap outside the
+  sign-off bench, mutant M7, the write at a core reset checked for reads
+  only, and the 418 flow hold buffers on the lane data registers.
+
 ## Release 2.1: the grade laid out again
 
 <img src="doc/images/pbuf_2_1_routed.png" alt="Routed layout of release 2.1" width="400">
@@ -261,9 +354,10 @@ Release 2.1 replaces release 2.0's layout of the 1.2 GHz grade with the same
 RTL, limits, bench, outline, ports, pins, pin order and supply pins, so it
 drops into the place of 1.2 and 2.0 (specification, Release 2.1). It
 changes no function. Release 2.0 stays buildable from its release commit
-`ce6eedb`, and `views_2_0/` stays as released; the grade's views are now in
-`views_2_1/`. `make build-2-1` builds it from synthesis to the views and own
-checks, and `make signoff` signs it off after releases 1.0 to 1.2.
+`ce6eedb`, and `views_2_0/` stays as released; release 2.1's views are in
+`views_2_1/`. At its release commit `32fab43`, `make build-2-1` builds it
+from synthesis to the views and own checks, and `make signoff` signs it off
+after releases 1.0 to 1.2.
 
 Three changes make the layout. Each scan chain is reordered by clock leaf
 inside the clock-tree stage, before the repair (`flow/scan_procs.tcl`, which
@@ -472,7 +566,28 @@ the channel port's hold into clock gates, because the ready path was thought
 too long for 196.3 ps inside the block. The routed and extracted release 1.2
 port meets 196.3 ps on every port register (runs 024 and 027), while the
 clock-gated port did worse at the first clock-tree stage (run 023), so the
-change was not made (specification, Release 2.0, RTL freeze).
+change was not made (specification, Release 2.0, RTL freeze). Release 2.1
+keeps that RTL.
+
+Release 2.2 changes the grade's RTL in one patch on the release 1.2 sources
+(`grade_1200/1_rtl.patch`), for three faults that failing bench cases show
+on release 2.1's RTL (run 040):
+
+- `ahb_regs`: the `hclk` side's flag `request_clearing`, from an edge
+  before the first clear of the request toggle to two edges after the last,
+  crosses to the core through a two-flop synchronizer; the core follows the
+  toggle, and answers ERROR, while it is in reset or sees the flag, and no
+  access is launched while the flag is high. The reason is that the clear
+  was decided on a lagging view of the core reset and could repeat the last
+  write after a core reset.
+- `ahb_regs`: a transfer is taken only while the `hclk` side's reset status
+  is high, and the address registers load on the unqualified address phase.
+  The reason is that a transfer at the first edge after a one-edge `hresetn`
+  pulse was taken and then cut with a false OKAY.
+- `dispatcher`: every core reset advances the epoch, which nothing clears,
+  and the lanes' reset status no longer reaches the dispatcher. The reason
+  is that a core reset with every lane in reset returned to an epoch that a
+  read side could still hold.
 
 ## Using it
 
@@ -503,8 +618,9 @@ flush and the equivalence of the placed netlist with the RTL, and the early
 sign-off of the placed design. For releases 1.1 and 1.2 it runs each
 patched copy's model and script tests and its exceptions check, its bench
 through `signoff`, and the early sign-off of its synthesized netlist. For the
-1.2 GHz grade it runs the bench-copy check and its failing case, and the
-grade's lock, design and bench through `signoff` at 833.333 ps. It also
+1.2 GHz grade it runs the copy's model and script tests and its exceptions
+check with the check's tests, the bench-copy check and its failing case, and
+the grade's lock, design and bench through `signoff` at 833.333 ps. It also
 runs in the grade's copy what it runs of release 1.0: synthesis and layout
 through detailed placement with the placement and floorplan checks, their
 failing cases on the grade's placement, the scan flush of the placed netlist
@@ -560,9 +676,9 @@ the 1.1 one has ended, so that no two write the record at once, and runs at
 rounds (the second on the sign-off's extraction and timing of the first),
 views and own checks with the chain table and its failing cases and the
 hold-buffer budget, compares its views with
-`views_2_1/MANIFEST.sha256`, runs its whole sign-off at 14 threads once the
+`views_2_2/MANIFEST.sha256`, runs its whole sign-off at 14 threads once the
 1.2 one has ended, and then writes the power split by group
-(`reports/power_groups_2_1.txt`) and checks every end's hold margin. A
+(`reports/power_groups_2_2.txt`) and checks every end's hold margin. A
 missed hold budget or margin is printed and listed, and the run goes on. It
 runs outside CI and took 150 minutes in run 038 (143 in run 034, 133 in
 run 028).
@@ -583,9 +699,9 @@ the `rumur` package).
 | `model/` | the reference model in Python and the protocol models |
 | `constraints/` | constraints of the `func` and `shift` modes |
 | `flow/`, `scripts/` | layout settings and scripts, the release 1.1 ECO stage and its patch logic (`flow/eco/`), the release 1.2 metal-only stage (`flow/eco_1_2/`), the grade's ECO stage, reports and pictures (`flow/grade/`), the scan procedures that the hooks and reports share (`flow/scan_procs.tcl`), the hand-off scripts, the floorplan and supply-pin checks, the own timing checks and report writers |
-| `views/`, `views_1_1/`, `views_1_2/`, `views_2_0/`, `views_2_1/`, `reports/` | committed hand-off views and pin orders of releases 1.0, 1.1, 1.2, 2.0 and 2.1, and the per-bus Gray reports, own checks' reports, port windows and power splits, each with its generator |
+| `views/`, `views_1_1/`, `views_1_2/`, `views_2_0/`, `views_2_1/`, `views_2_2/`, `reports/` | committed hand-off views and pin orders of releases 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2, and the per-bus Gray reports, own checks' reports, port windows and power splits, each with its generator |
 | `eco/` | the release 1.1 changes, as patches on the released sources, and the release 1.2 changes in `eco/1_2/`, as patches on the 1.1 sources |
-| `grade_1200/` | the 1.2 GHz grade's changes, as patches on the release 1.2 sources: constraints, bench, checks and flow settings and scripts (the patch of the layout make include is in `tools/grade_1200/`) |
+| `grade_1200/` | the 1.2 GHz grade's changes, as patches on the release 1.2 sources: release 2.2's RTL, constraints, the bench and release 2.2's cases, the reference and order models, checks and flow settings and scripts (the patch of the layout make include is in `tools/grade_1200/`) |
 | `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.2 and of the 1.2 GHz grade, the locked limits of both grades, the bump source points, the `[frozen]` tables of the ECOs and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `runs/` | the table of runs, a record of each that decided something, and the sign-off record `signoff.csv` |
