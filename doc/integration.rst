@@ -414,8 +414,9 @@ Release 2.2: the grade with three faults mended
 Release 2.2 replaces release 2.1's grade. Its outline, macros, signal pins,
 pin orders (``views_2_2/pins`` equal ``views_1_2/pins``), the 58 supply-pin
 shapes on M9, the scan ports and the number, clock domain and rule of the
-chains are those of releases 1.2 to 2.1, so it drops into their place.
-``views_2_2/`` holds its views, and releases 2.0 and 2.1 stay buildable
+chains are those of releases 1.2 to 2.1, so it drops into their place. It
+is released at commit ``5b6d028`` (run 042); its figures come from run 041,
+the closing run that signed it off. ``views_2_2/`` holds its views, and releases 2.0 and 2.1 stay buildable
 from their release commits with ``views_2_0/`` and ``views_2_1/`` as
 released.
 

@@ -157,6 +157,9 @@ Run   Change                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overf
       a clean checkout of      of the grade
       42aa985 after 1.0 to
       1.2, SIGNOFF PASS
+042   release 2.2 at 5b6d028   release sign-off +2.91     0         +0.49  0        0     46,604       7,703
+      (release), SIGNOFF
+      PASS with --release
 ===== ======================== ================ ========= ========= ====== ======== ===== ============ =============
 
 Cells are placed cells without taps, except in run 001, where they are

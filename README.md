@@ -45,7 +45,7 @@ own target of 5 ps of hold on every end is missed at 100 port registers,
 and stays listed with the other open items. The release sign-offs passed at
 the release commits (1.0 at `7d5e694`, run 015; 1.1 at `c9e6ccb`, run 017;
 1.2 at `19da34c`, run 021; 2.0 at `ce6eedb`, run 029; 2.1 at `32fab43`,
-run 039). A release is named by its commit: `git checkout COMMIT`
+run 039; 2.2 at `5b6d028`, run 042). A release is named by its commit: `git checkout COMMIT`
 in a clone, then `make signoff`, builds and signs it off (with the releases
 before it from 1.1 on). The project's own checks passed on every layout (195
 items on 1.0, 198 on 1.1, 1.2, 2.0 and 2.1, 209 on 2.2), with the scan flush
@@ -295,7 +295,14 @@ round takes delay cells out of ends that miss setup and holds new ones to
 foresaw. `make build-2-2` builds release 2.2 from synthesis to the views
 and own checks, and `make signoff` signs it off after releases 1.0 to 1.2;
 release 2.1 stays buildable from its release commit `32fab43`, and
-`views_2_1/` stays as released.
+`views_2_1/` stays as released. Release 2.2 is commit `5b6d028`, at which
+`signoff run signoff/pbuf_1200.toml -D grade=build/grade_1200 --release`
+gave **SIGNOFF PASS** with the release bars (run 042): 31 checks passed and
+the record check found every main figure equal to `runs/signoff.csv`. Every ECO script of release 2.1, both rounds
+and the power step, builds release 2.2 too. The only script that changes
+the layout outside the build and CI is still the trial of the balanced ready
+trees
+(`flow/grade/ready_tree.tcl`, run 032), which runs at commit `b032761`.
 
 | Target | Release 2.1 (run 038) | Release 2.2 (run 041) | Run |
 | --- | --- | --- | --- |
@@ -658,7 +665,9 @@ at low priority beside run 035's layout, which held 8 threads. At
 `93e48e5`, with the floorplan check's new bad input, it passed the same 28
 steps in 19 minutes 23 seconds, in a clean clone with an empty HOME, at low
 priority beside the closing run 038; at `32fab43`, the release 2.1 commit,
-in 28 minutes, beside the release run 039, which held 14 threads.
+in 28 minutes, beside the release run 039, which held 14 threads. At `42aa985`, with release 2.2 and the new step `grade-unit`, it passed
+29 steps in 13 minutes 5 seconds, in a clean clone with an empty HOME, at
+low priority beside the closing run 041's build of releases 1.0 to 1.2.
 
 `make signoff` rebuilds everything to GDS, runs the project's own checks
 (clock insertion and skew, Gray buses and synchronizers with the per-bus
