@@ -25,26 +25,26 @@ placed 318 delay cells, and the second took 2 out and placed 4. The
 sign-offs of releases 1.0 to 1.2 were not run again: their configurations,
 sources and patches are those that run 038 signed off.
 
-================================= ==================== ======================
+================================= ===================== ======================
 Figure                            Release 2.1 (run 038) Release 2.2 (this run)
-================================= ==================== ======================
-Setup, worst (func SS)            +0.45 ps             +2.91 ps
-Hold, worst (func FF)             +0.70 ps             +0.49 ps
-Ends under 5 ps of hold           9 (all func FF)      100 (all func FF)
-Hold buffers; scan shift          4,003; 1,058         3,686; 916
-Power at the workload             109.876 mW           109.866 mW
-Placed cells, cell area           46,635, 7,720.1 um2  46,604, 7,702.6 um2
-``core_clk`` insertion, skew      325.0, 61.0 ps       324.3, 61.2 ps
-Lane clocks, worst                153.9, 37.8 ps       147.7, 32.5 ps
-Gray delay, spread (SS)           584.1, 174.4 ps      578.1, 140.2 ps
-First-stage slack (SS)            557.5 ps             500.1 ps
-Reset stage 3, worst (SS)         not measured         636.4 ps (core)
-SLVT share                        2.8%                 3.7%
-Utilization (placed)              58.8%                58.7%
-IR drop, VDD and VSS              1.61%, 1.80%         1.62%, 1.80%
-Lines, branches                   --                   100%, 98.2%
-Mutants, control mutants          --                   90%, 85%
-================================= ==================== ======================
+================================= ===================== ======================
+Setup, worst (func SS)            +0.45 ps              +2.91 ps
+Hold, worst (func FF)             +0.70 ps              +0.49 ps
+Ends under 5 ps of hold           9 (all func FF)       100 (all func FF)
+Hold buffers; scan shift          4,003; 1,058          3,686; 916
+Power at the workload             109.876 mW            109.866 mW
+Placed cells, cell area           46,635, 7,720.1 um2   46,604, 7,702.6 um2
+``core_clk`` insertion, skew      325.0, 61.0 ps        324.3, 61.2 ps
+Lane clocks, worst                153.9, 37.8 ps        147.7, 32.5 ps
+Gray delay, spread (SS)           584.1, 174.4 ps       578.1, 140.2 ps
+First-stage slack (SS)            557.5 ps              500.1 ps
+Reset stage 3, worst (SS)         not measured          636.4 ps (core)
+SLVT share                        2.8%                  3.7%
+Utilization (placed)              58.8%                 58.7%
+IR drop, VDD and VSS              1.61%, 1.80%          1.62%, 1.80%
+Lines, branches                   --                    100%, 98.2%
+Mutants, control mutants          --                    90%, 85%
+================================= ===================== ======================
 
 After the sign-off, ``make grade-power-groups`` split the 109.866 mW
 (``reports/power_groups_2_2.txt``), and ``make grade-hold-margin`` failed,
