@@ -93,6 +93,46 @@ proc setup_slack_driven { net } {
   return $worst
 }
 
+# Setup left by a new delay cell: through its pin to the end, and at every
+# end behind the driver that it loads
+proc cell_setup { pin endpoint buffer } {
+  expr { min([setup_slack_through $pin $endpoint], [setup_slack_driven [[$buffer findITerm A] getNet]]) }
+}
+
+# Move an end's slacks to the sign-off's figures where the sign-off read
+# them and no offset is set yet, and return how many were set
+proc move_offsets { name signoff_slack } {
+  set count 0
+  foreach kind {setup slow fast} {
+    set key [list $kind $name]
+    if { ![dict exists $signoff_slack $key] || [dict exists $::slack_offset $key] } {
+      continue
+    }
+    set own [expr { $kind == "setup" ? [setup_slack_to $name] : [hold_slack $name $kind] }]
+    dict set ::slack_offset $key [expr { [dict get $signoff_slack $key] - $own }]
+    incr count
+  }
+  return $count
+}
+
+# Take a delay cell out: its loads go back on its input net, and the cell
+# and its output net are destroyed. Returns the loads.
+proc take_out_cell { cell } {
+  set input_net [[$cell findITerm A] getNet]
+  set output_net [[$cell findITerm Y] getNet]
+  set loads {}
+  foreach load [$output_net getITerms] {
+    if { [$load isInputSignal] } {
+      lappend loads $load
+      $load disconnect
+      $load connect $input_net
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output_net
+  return $loads
+}
+
 proc path_pins { path } {
   lmap point [get_property $path points] { get_full_name [get_property $point pin] }
 }
@@ -283,15 +323,7 @@ if { [env_var_exists_and_non_empty PBUF_ECO_SIGNOFF_TIMING] } {
     dict set ends [get_full_name $pin] 1
   }
   foreach name [dict keys $ends] {
-    foreach kind {setup slow fast} {
-      set key [list $kind $name]
-      if { ![dict exists $signoff_slack $key] } {
-        continue
-      }
-      set own [expr { $kind == "setup" ? [setup_slack_to $name] : [hold_slack $name $kind] }]
-      dict set ::slack_offset $key [expr { [dict get $signoff_slack $key] - $own }]
-      incr offsets
-    }
+    incr offsets [move_offsets $name $signoff_slack]
   }
   puts "Window ECO: $offsets slacks of [dict size $ends] ends moved to the sign-off's"
 
@@ -312,13 +344,7 @@ if { [env_var_exists_and_non_empty PBUF_ECO_SIGNOFF_TIMING] } {
       continue
     }
     set name [get_full_name $pin]
-    foreach kind {setup slow fast} {
-      set key [list $kind $name]
-      if { [dict exists $signoff_slack $key] && ![dict exists $::slack_offset $key] } {
-        set own [expr { $kind == "setup" ? [setup_slack_to $name] : [hold_slack $name $kind] }]
-        dict set ::slack_offset $key [expr { [dict get $signoff_slack $key] - $own }]
-      }
-    }
+    move_offsets $name $signoff_slack
     set path [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
     foreach point_pin [path_pins $path] {
       if { ![regexp {^(window_[^/]+)/Y$} $point_pin -> cell_name] } {
@@ -331,17 +357,7 @@ if { [env_var_exists_and_non_empty PBUF_ECO_SIGNOFF_TIMING] } {
       set master [[$cell getMaster] getName]
       set box [$cell getBBox]
       set input_net [[$cell findITerm A] getNet]
-      set output_net [[$cell findITerm Y] getNet]
-      set loads {}
-      foreach load [$output_net getITerms] {
-        if { [$load isInputSignal] } {
-          lappend loads $load
-          $load disconnect
-          $load connect $input_net
-        }
-      }
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $output_net
+      set loads [take_out_cell $cell]
       set hold [expr { min([hold_slack $name fast], [hold_slack $name slow]) }]
       if { $hold < $setup_miss } {
         insert_buffer -load_pins [lmap load $loads { sta::db_to_sta_pin $load }] -buffer_cell $master \
@@ -461,7 +477,7 @@ foreach endpoint [dict keys $ends] {
       error "ECO: no delay cell drives $pin after the insertion"
     }
     set buffer [$buffer getInst]
-    set after [expr { min([setup_slack_through $pin $endpoint], [setup_slack_driven [[$buffer findITerm A] getNet]]) }]
+    set after [cell_setup $pin $endpoint $buffer]
     set short [expr { min([hold_slack $endpoint fast], [hold_slack $endpoint slow]) }]
     if { $after < $setup_floor && $after >= $rescue_floor && $short_before < 0 && $short > $short_before } {
       # Keep the cell where the end would otherwise miss hold outright,
@@ -475,12 +491,7 @@ foreach endpoint [dict keys $ends] {
     }
     if { $after < $setup_floor } {
       # Take the cell out again: setup through this pin has no room
-      set output_net [[$buffer findITerm Y] getNet]
-      set input_net [[$buffer findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $input_net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output_net
+      take_out_cell $buffer
 
       # Try the gate's flavour instead, a smaller step, before the end is missed
       set cell_failed 1
@@ -494,7 +505,7 @@ foreach endpoint [dict keys $ends] {
         break
       }
       replace_cell [$buffer getName] $slower
-      set slowed [expr { min([setup_slack_through $pin $endpoint], [setup_slack_driven [[$buffer findITerm A] getNet]]) }]
+      set slowed [cell_setup $pin $endpoint $buffer]
       if { $slowed < $setup_floor } {
         replace_cell [$buffer getName] $kind
         break
