@@ -298,7 +298,9 @@ release 2.1 stays buildable from its release commit `32fab43`, and
 `views_2_1/` stays as released. Release 2.2 is commit `5b6d028`, at which
 `signoff run signoff/pbuf_1200.toml -D grade=build/grade_1200 --release`
 gave **SIGNOFF PASS** with the release bars (run 042): 31 checks passed and
-the record check found every main figure equal to `runs/signoff.csv`. Every ECO script of release 2.1, both rounds
+the record check found every main figure equal to `runs/signoff.csv`. At
+`3bc4fd0` the ECO script's repeated steps became shared procedures, and both
+rounds rebuilt the same `7_eco` and `8_eco` DEFs. Every ECO script of release 2.1, both rounds
 and the power step, builds release 2.2 too. The only script that changes
 the layout outside the build and CI is still the trial of the balanced ready
 trees
